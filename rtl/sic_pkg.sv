@@ -1,0 +1,44 @@
+// ============================================================
+// sic_pkg.sv
+// Shared sizes and fixed schedule offsets
+// ============================================================
+
+package sic_pkg;
+
+  // ------------------------------------------------------------
+  // Size parameter
+  // ------------------------------------------------------------
+
+  parameter int CMULTS = 2;
+
+  // ------------------------------------------------------------
+  // Bank engine schedule (cycles)
+  // ------------------------------------------------------------
+
+  // start of the operation to its ret_out register
+  parameter int BANK_LAT   = (CMULTS == 3) ? 37 : 47;
+  // start of one operation to the earliest start of the next
+  parameter int BANK_BUSY  = (CMULTS == 3) ? 65 : 86;
+  // cycles a P readout keeps the bank busy
+  parameter int READP_BUSY = 8;
+
+  parameter int ROUND_TRIP = BANK_LAT + 4;
+
+  // ------------------------------------------------------------
+  // Weight engine schedule (cycles)
+  // ------------------------------------------------------------
+
+  // w read for the error pass, after the issue cycle
+  parameter int W_ERR_READ     = 2;
+  // w read and write for the update pass, after the gain register cycle
+  parameter int W_UPD_READ     = 1;
+  parameter int W_WRITE        = 14;
+  parameter int OUT_FIFO_BEATS = 16;
+
+  // ------------------------------------------------------------
+  // Issue stage
+  // ------------------------------------------------------------
+
+  parameter int MIN_ISSUE_GAP = 17;
+
+endpackage

@@ -1,0 +1,38 @@
+# ============================================================
+# sic_bank.limits.toml
+# Matrix bank partition limits from the specification
+# ============================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+# ------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# ------------------------------------------------------------
+# Layers and macro power
+# ------------------------------------------------------------
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 3.0
