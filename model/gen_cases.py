@@ -1,0 +1,547 @@
+# ============================================================
+# gen_cases.py
+# Testbench case files from the reference model
+# ============================================================
+
+"""Writes tests/cases/NAME.in.hex and tests/cases/NAME.exp.hex.
+
+Both files are plain hexadecimal text for $readmemh, one record per line,
+with // comment lines at the top.  The testbench reads each file into an
+array and walks it until the END record.
+
+Input file (NAME.in.hex), 288-bit records (72 hex digits), kind in [287:280]
+
+    kind  name    fields
+    0x00  END     none
+    0x01  REG     [255:0] s_reg_tdata, [272:256] s_reg_tuser, [273] s_reg_tlast
+    0x02  OBS     [63:0] s_obs_tdata, [272:256] s_obs_tuser, [273] s_obs_tlast
+    0x03  WRITE   [31:0] apb_pwdata, [43:32] apb_paddr
+    0x04  READ    [31:0] compare mask, [43:32] apb_paddr
+    0x05  POLL    [31:0] mask, [63:32] value, [75:64] apb_paddr
+    0x06  WAIT    [31:0] weight beats expected so far, [63:32] idle cycles
+    0x07  RESET   [31:0] rst_n low time in clk cycles, [63:32] clk cycles
+                  to wait after release
+
+Expected file (NAME.exp.hex), 160-bit records (40 hex digits), kind in
+[159:152]
+
+    kind  name    fields
+    0x00  END     none
+    0x01  BEAT    [127:0] m_wgt_tdata, [137:128] m_wgt_tuser, [138] m_wgt_tlast
+    0x02  RESP    [31:0] apb_prdata, [32] apb_pslverr
+
+Stream records.  REG records feed the regressor stream and OBS records the
+observation stream, each in file order.  The two streams run independently
+of each other between barriers, with any valid gaps the testbench chooses.
+
+Barriers.  WRITE, READ, POLL, WAIT and RESET are barriers: every REG and
+OBS record before one has completed its handshake before it starts, and no
+later one is presented until it has finished.  The records themselves run
+in file order.
+
+Weight beats.  Every m_wgt handshake is compared with the next BEAT record
+of the expected file, all 139 bits.  Beats may be taken with any
+m_wgt_tready pattern.
+
+APB.  WRITE and READ each perform one transfer and are compared with the
+next RESP record of the expected file: apb_pslverr always, apb_prdata under
+the READ record's mask (a WRITE compares no data).  POLL reads apb_paddr
+until (apb_prdata & mask) == value and produces no RESP record; a bench
+watchdog bounds it.
+
+WAIT.  The testbench waits until it has received the stated number of
+weight beats, then idles the stated number of clk cycles, so that every
+item before the record has left the issue stage.  The generator places a
+WAIT before every write whose effect is immediate (CTX_RESET, P_INIT,
+READOUT).  Shadow writes (LAMBDA, SUBBAND0, SUBBAND1) need none: the
+generator places them at least four regressor items after a regressor
+TLAST, so the switch happens at the first regressor TLAST after the write.
+
+RESET.  The testbench holds rst_n low for the stated cycles (presetn stays
+high), releases it and waits the stated cycles.  The records that follow
+program the block again and send one preamble item (TLAST set) on each
+stream, which the block drops after a core reset.
+
+Every case starts from the testbench's own reset of both domains, which
+the file does not contain.  Each file holds at most 16384 records
+(input) or 32768 records (expected).
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sic_model as sm  # noqa: E402
+
+KIND_END = 0x00
+KIND_REG = 0x01
+KIND_OBS = 0x02
+KIND_WRITE = 0x03
+KIND_READ = 0x04
+KIND_POLL = 0x05
+KIND_WAIT = 0x06
+KIND_RESET = 0x07
+
+KIND_BEAT = 0x01
+KIND_RESP = 0x02
+
+INPUT_BITS = 288
+EXPECTED_BITS = 160
+INPUT_LIMIT = 16384
+EXPECTED_LIMIT = 32768
+
+STATUS_READOUT_DONE = 0x8
+SHADOW_ADDRESSES = (sm.ADDR_LAMBDA, sm.ADDR_SUBBAND0, sm.ADDR_SUBBAND1)
+DRAIN_ADDRESSES = (sm.ADDR_CTX_RESET, sm.ADDR_P_INIT, sm.ADDR_READOUT)
+
+FULL_SCALE = 32768
+LEVEL_DB = -9.0
+CHANNEL_POWER = 0.25
+SNR_DB = 40.0
+
+
+# ------------------------------------------------------------
+# Stimulus
+# ------------------------------------------------------------
+
+class Stimulus:
+    """Leakage channel per context, x complex Gaussian per tap."""
+
+    def __init__(self, seed, level_db=LEVEL_DB, snr_db=SNR_DB):
+        self.rng = np.random.default_rng(seed)
+        self.tap_power = 10 ** (level_db / 10)
+        self.noise_power = self.tap_power * CHANNEL_POWER * 10 ** (-snr_db / 10)
+        self.channels = {}
+        self.precoders = {}
+
+    def gaussian(self, shape, power):
+        return np.sqrt(power / 2) * (self.rng.standard_normal(shape)
+                                     + 1j * self.rng.standard_normal(shape))
+
+    def channel(self, key):
+        if key not in self.channels:
+            self.channels[key] = self.gaussian((2, 8), CHANNEL_POWER / 8)
+        return self.channels[key]
+
+    def step(self, key):
+        self.channels[key] = self.gaussian((2, 8), CHANNEL_POWER / 8)
+
+    def precoder(self, key):
+        if key not in self.precoders:
+            self.precoders[key] = np.exp(2j * np.pi * self.rng.random(8))
+        return self.precoders[key]
+
+    def full_rank(self):
+        return self.gaussian(8, self.tap_power)
+
+    def one_layer(self, key):
+        return self.precoder(key) * self.gaussian(1, self.tap_power)[0]
+
+    def observe(self, key, x_raw):
+        x = np.array([complex(re, im) for (re, im) in x_raw]) / FULL_SCALE
+        d = np.conj(self.channel(key)) @ x + self.gaussian(2, self.noise_power)
+        return quantize(d)
+
+
+def quantize(values):
+    re = np.clip(np.rint(np.real(values) * FULL_SCALE), -32768, 32767).astype(np.int64)
+    im = np.clip(np.rint(np.imag(values) * FULL_SCALE), -32768, 32767).astype(np.int64)
+    return [(int(a), int(b)) for a, b in zip(re, im)]
+
+
+def pack_vector(pairs):
+    value = 0
+    for index, (re, im) in enumerate(pairs):
+        value |= sm.pack_complex(re, im) << (32 * index)
+    return value
+
+
+# ------------------------------------------------------------
+# Case writer
+# ------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.model = sm.SicModel()
+        self.inputs = []
+        self.expected = []
+        self.beats_written = 0
+        self.recent_reg_last = []
+        self.quiet_items = 0
+        self.handled_seen = 0
+        self.drained = True
+        self.recent_contexts = []
+
+    # Streams
+    def reg(self, x, tag, last):
+        self.inputs.append(KIND_REG << 280 | int(last) << 273 | tag << 256 | pack_vector(x))
+        self.recent_reg_last = (self.recent_reg_last + [int(last)])[-4:]
+        self.recent_contexts = (self.recent_contexts + [self.model.context_of(tag)])[-8:]
+        self.drained = False
+        self.model.push_reg(x, tag, last)
+        self.collect()
+
+    def obs(self, d, tag, last):
+        self.inputs.append(KIND_OBS << 280 | int(last) << 273 | tag << 256 | pack_vector(d))
+        self.drained = False
+        self.model.push_obs(d, tag, last)
+        self.collect()
+
+    def pair(self, x, d, tag, last):
+        self.reg(x, tag, last)
+        self.obs(d, tag, last)
+
+    def collect(self):
+        for beat in self.model.beats[self.beats_written:]:
+            tdata, tuser, tlast = beat
+            self.expected.append(KIND_BEAT << 152 | tlast << 138 | tuser << 128 | tdata)
+        self.beats_written = len(self.model.beats)
+        for kind, _ in self.model.handled[self.handled_seen:]:
+            self.quiet_items = 0 if kind == "update" else self.quiet_items + 1
+        self.handled_seen = len(self.model.handled)
+
+    # Barriers
+    def barrier(self):
+        reg_pending, obs_pending = self.model.pending()
+        assert reg_pending == 0 and obs_pending == 0, \
+            f"{self.name}: barrier with items pending ({reg_pending}, {obs_pending})"
+
+    def wait(self, idle=None):
+        self.barrier()
+        if idle is None:
+            idle = 200 + 20 * self.quiet_items
+        self.inputs.append(KIND_WAIT << 280 | idle << 32 | self.beats_written)
+        self.drained = True
+
+    def write(self, addr, data):
+        self.barrier()
+        if addr in SHADOW_ADDRESSES:
+            assert not any(self.recent_reg_last), \
+                f"{self.name}: shadow write within four items of a regressor TLAST"
+        error = self.model.apb_write(addr, data)
+        if addr in DRAIN_ADDRESSES and not error and not self.drained:
+            # A single context reset may go without a WAIT when that context
+            # is not among the last eight regressors, which may still wait
+            # in the issue stage.
+            single = addr == sm.ADDR_CTX_RESET and not data >> 8 & 1
+            assert single and (data & 0xFF) not in self.recent_contexts, \
+                f"{self.name}: write to {addr:#x} without a WAIT"
+        self.inputs.append(KIND_WRITE << 280 | addr << 32 | data)
+        self.expected.append(KIND_RESP << 152 | error << 32)
+        return error
+
+    def read(self, addr, mask=0xFFFFFFFF):
+        self.barrier()
+        data, error = self.model.apb_read(addr)
+        self.inputs.append(KIND_READ << 280 | addr << 32 | mask)
+        self.expected.append(KIND_RESP << 152 | error << 32 | data)
+        return data
+
+    def poll(self, addr, mask, value):
+        self.barrier()
+        self.inputs.append(KIND_POLL << 280 | addr << 64 | value << 32 | mask)
+
+    def readout(self, ctx, kind):
+        self.wait()
+        self.write(sm.ADDR_READOUT, kind << 8 | ctx)
+        self.poll(sm.ADDR_STATUS, STATUS_READOUT_DONE, STATUS_READOUT_DONE)
+        for k in range(32):
+            self.read(sm.ADDR_READ_DATA + 4 * k)
+
+    def reset(self, low_cycles=50, settle_cycles=100):
+        self.wait()
+        self.model.core_reset()
+        self.recent_reg_last = []
+        self.inputs.append(KIND_RESET << 280 | settle_cycles << 32 | low_cycles)
+        self.drained = True
+
+    def configure(self, subband0=None, subband1=None, lam=None, pinit=None):
+        """Register setup after a reset, then the preamble that the block drops."""
+        if pinit is not None:
+            self.write(sm.ADDR_P_INIT, pinit)
+        if lam is not None:
+            self.write(sm.ADDR_LAMBDA, lam)
+        if subband0 is not None:
+            self.write(sm.ADDR_SUBBAND0, subband0[0] | subband0[1] << 16)
+        if subband1 is not None:
+            self.write(sm.ADDR_SUBBAND1, subband1[0] | subband1[1] << 16)
+        tag = sm.make_tag(0, 0, 0, 15)
+        self.pair([(0, 0)] * 8, [(0, 0)] * 2, tag, 1)
+
+    # Output
+    def finish(self, directory):
+        self.wait()
+        self.inputs.append(KIND_END << 280)
+        self.expected.append(KIND_END << 152)
+        assert len(self.inputs) <= INPUT_LIMIT, f"{self.name}: {len(self.inputs)} input records"
+        assert len(self.expected) <= EXPECTED_LIMIT, \
+            f"{self.name}: {len(self.expected)} expected records"
+
+        updates = sum(1 for kind, _ in self.model.handled if kind == "update")
+        header = [f"// Generated by model/gen_cases.py (case {self.name}), do not edit",
+                  f"// {self.description}"]
+        paths = []
+        for suffix, records, bits in (("in", self.inputs, INPUT_BITS),
+                                      ("exp", self.expected, EXPECTED_BITS)):
+            path = os.path.join(directory, f"{self.name}.{suffix}.hex")
+            digits = bits // 4
+            with open(path, "w") as handle:
+                handle.write("\n".join(header) + "\n")
+                handle.write(f"// {len(records)} records of {bits} bits\n")
+                for record in records:
+                    handle.write(f"{record:0{digits}x}\n")
+            paths.append(path)
+        return updates, paths
+
+
+# ------------------------------------------------------------
+# Source orders
+# ------------------------------------------------------------
+
+def interleaved(first, last):
+    """(rb, pair) in bank-interleaved order over groups of four RBs."""
+    order = []
+    for group in range(first, last + 1, 4):
+        rbs = list(range(group, min(group + 4, last + 1)))
+        for pair in range(6):
+            for rb in rbs:
+                order.append((rb, pair))
+    return order
+
+
+def ascending(first, last):
+    return [(rb, pair) for rb in range(first, last + 1) for pair in range(6)]
+
+
+def full_rank_symbol(case, stimulus, symbol, items, skip=(), actions=None):
+    """items: list of (carrier, rb, pair). skip: indices left out of the
+    regressor stream ("reg") or the observation stream ("obs"). actions:
+    calls made before the item of the given index."""
+    actions = actions or {}
+    for index, (carrier, rb, pair) in enumerate(items):
+        if index in actions:
+            actions[index]()
+        tag = sm.make_tag(carrier, rb, pair, symbol)
+        last = index == len(items) - 1
+        x = quantize(stimulus.full_rank())
+        d = stimulus.observe((carrier, rb), x)
+        if ("reg", index) not in skip:
+            case.reg(x, tag, last)
+        if ("obs", index) not in skip:
+            case.obs(d, tag, last)
+
+
+# ------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", "one symbol of 1536 updates, 256 contexts, bank-interleaved order")
+    stimulus = Stimulus(11)
+    subbands = [(10, 137), (100, 227)]
+    case.configure(subband0=subbands[0], subband1=subbands[1])
+    items = [(carrier, rb, pair) for carrier in range(2)
+             for (rb, pair) in interleaved(*subbands[carrier])]
+    full_rank_symbol(case, stimulus, 0, items)
+    for ctx in (0, 1, 130, 255):
+        case.readout(ctx, 0)
+        case.readout(ctx, 1)
+    case.read(sm.ADDR_ERR_COUNT)
+    case.read(sm.ADDR_STATUS)
+    return case
+
+
+def case_ascending():
+    case = Case("ascending", "12 RBs in ascending subcarrier order, six updates per RB back to back")
+    stimulus = Stimulus(12)
+    case.configure(subband0=(0, 11))
+    items = [(0, rb, pair) for (rb, pair) in ascending(0, 11)]
+    full_rank_symbol(case, stimulus, 0, items)
+    case.readout(5, 0)
+    case.readout(5, 1)
+    return case
+
+
+def case_x0_rank1():
+    case = Case("x0_rank1", "contexts 0 and 1 with x = 0, contexts 2 and 3 with rank-1 x, "
+                "504 updates each")
+    stimulus = Stimulus(13)
+    case.configure(subband0=(0, 3), pinit=4095)
+    order = interleaved(0, 3)
+    for symbol in range(84):
+        for index, (rb, pair) in enumerate(order):
+            tag = sm.make_tag(0, rb, pair, symbol)
+            last = index == len(order) - 1
+            if rb < 2:
+                x = [(0, 0)] * 8
+                d = quantize(stimulus.gaussian(2, stimulus.tap_power * CHANNEL_POWER))
+            else:
+                x = quantize(stimulus.one_layer(rb))
+                d = stimulus.observe(rb, x)
+            case.pair(x, d, tag, last)
+    for ctx in range(4):
+        case.readout(ctx, 0)
+        case.readout(ctx, 1)
+    return case
+
+
+def case_lambda_change():
+    case = Case("lambda_change", "lambda and the carrier 1 range changed in mid-traffic, "
+                "rejected writes")
+    stimulus = Stimulus(14)
+    case.configure(subband0=(20, 27), subband1=(40, 47))
+    items = ([(0, rb, pair) for (rb, pair) in interleaved(20, 27)]
+             + [(1, rb, pair) for (rb, pair) in interleaved(40, 51)])
+
+    def reject_and_lambda():
+        case.write(sm.ADDR_LAMBDA, 0x8000)
+        case.write(sm.ADDR_SUBBAND1, 40 | 168 << 16)
+        case.write(sm.ADDR_P_INIT, 0)
+        case.write(sm.ADDR_P_INIT, 4096)
+        case.write(sm.ADDR_LAMBDA, 0xF333)
+        case.read(sm.ADDR_LAMBDA)
+
+    def move_range():
+        case.write(sm.ADDR_SUBBAND0, 20 | 27 << 16)
+        case.write(sm.ADDR_SUBBAND1, 44 | 51 << 16)
+        case.read(sm.ADDR_SUBBAND1)
+
+    def lambda_back():
+        case.write(sm.ADDR_LAMBDA, 0xFD71)
+
+    actions = {1: {40: reject_and_lambda}, 3: {61: move_range}, 5: {90: lambda_back}}
+    for symbol in range(7):
+        full_rank_symbol(case, stimulus, symbol, items, actions=actions.get(symbol))
+    for ctx in (0, 128, 131):
+        case.readout(ctx, 0)
+        case.readout(ctx, 1)
+    return case
+
+
+def case_ctx_reset():
+    case = Case("ctx_reset", "context reset of one and of all contexts in mid-traffic, "
+                "P_INIT change, core reset")
+    stimulus = Stimulus(15)
+    case.configure(subband0=(0, 15))
+    order = [(0, rb, pair) for (rb, pair) in interleaved(0, 15)]
+
+    def reset_one():
+        case.wait()
+        case.write(sm.ADDR_CTX_RESET, 5)
+        case.readout(5, 0)
+        case.readout(5, 1)
+
+    def reset_nine():
+        case.write(sm.ADDR_CTX_RESET, 9)
+
+    def reset_all():
+        case.wait()
+        case.write(sm.ADDR_P_INIT, 0x0200)
+        case.write(sm.ADDR_CTX_RESET, 1 << 8)
+        case.readout(12, 0)
+
+    full_rank_symbol(case, stimulus, 0, order)
+    full_rank_symbol(case, stimulus, 1, order)
+    full_rank_symbol(case, stimulus, 2, order, actions={30: reset_one})
+    full_rank_symbol(case, stimulus, 3, order, actions={80: reset_nine})
+    full_rank_symbol(case, stimulus, 4, order, actions={50: reset_all})
+    full_rank_symbol(case, stimulus, 5, order)
+    case.readout(5, 1)
+
+    case.reset()
+    case.read(sm.ADDR_STATUS)
+    case.read(sm.ADDR_LAMBDA)
+    case.configure(subband0=(0, 15))
+    full_rank_symbol(case, stimulus, 6, order)
+    full_rank_symbol(case, stimulus, 7, order)
+    case.readout(5, 0)
+    case.readout(5, 1)
+    return case
+
+
+def case_oos_mismatch():
+    case = Case("oos_mismatch", "out-of-subband RBs, a lost regressor and two symbol slips")
+    stimulus = Stimulus(16)
+    case.configure(subband0=(100, 107))
+    items = ([(0, rb, pair) for (rb, pair) in interleaved(96, 111)]
+             + [(1, rb, pair) for (rb, pair) in interleaved(0, 3)])
+    lost = 37
+
+    full_rank_symbol(case, stimulus, 0, items)
+    full_rank_symbol(case, stimulus, 1, items)
+    full_rank_symbol(case, stimulus, 2, items, skip={("reg", lost)})
+    full_rank_symbol(case, stimulus, 3, items)
+    full_rank_symbol(case, stimulus, 4, items, skip={("obs", i) for i in range(len(items))})
+    full_rank_symbol(case, stimulus, 5, items)
+    full_rank_symbol(case, stimulus, 6, items, skip={("reg", i) for i in range(len(items))})
+    full_rank_symbol(case, stimulus, 7, items)
+
+    case.wait()
+    case.read(sm.ADDR_ERR_COUNT)
+    case.read(sm.ADDR_STATUS)
+    case.write(sm.ADDR_STATUS, 0x3)
+    case.read(sm.ADDR_STATUS)
+    case.write(sm.ADDR_ERR_COUNT, 0)
+    case.read(sm.ADDR_ERR_COUNT)
+    case.read(0x028)
+    case.write(0x02C, 1)
+    case.read(sm.ADDR_ID)
+    for ctx in (0, 4):
+        case.readout(ctx, 0)
+        case.readout(ctx, 1)
+    return case
+
+
+def case_leakage_step():
+    case = Case("leakage_step", "one-layer traffic on four contexts at lambda 0.95, 1002 updates "
+                "each, channel step after 600")
+    stimulus = Stimulus(17)
+    case.configure(subband0=(0, 3), pinit=4095, lam=0xF333)
+    order = interleaved(0, 3)
+    for symbol in range(167):
+        if symbol == 100:
+            for rb in range(4):
+                stimulus.step(rb)
+        for index, (rb, pair) in enumerate(order):
+            x = quantize(stimulus.one_layer(rb))
+            case.pair(x, stimulus.observe(rb, x), sm.make_tag(0, rb, pair, symbol % 16),
+                      index == len(order) - 1)
+    for ctx in range(4):
+        case.readout(ctx, 0)
+        case.readout(ctx, 1)
+
+    errors = [u.errors for u in case.model.updates]
+    for label, start in (("before the step", 2200), ("after the step", len(errors) - 200)):
+        power = np.mean([abs(complex(*e)) ** 2 for pair in errors[start:start + 200] for e in pair])
+        ratio = 10 * np.log10(power / FULL_SCALE ** 2 / stimulus.noise_power)
+        print(f"leakage_step: a priori error {ratio:.2f} dB over the noise floor {label}")
+    return case
+
+
+CASES = [case_workload, case_ascending, case_x0_rank1, case_lambda_change,
+         case_ctx_reset, case_oos_mismatch, case_leakage_step]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    print(f"{'case':<14} {'updates':>7} {'records in':>10} {'records exp':>11} {'bytes':>9}")
+    for build in CASES:
+        case = build()
+        updates, paths = case.finish(args.out)
+        size = sum(os.path.getsize(path) for path in paths)
+        print(f"{case.name:<14} {updates:7d} {len(case.inputs):10d} {len(case.expected):11d} "
+              f"{size:9d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
