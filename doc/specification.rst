@@ -1,0 +1,916 @@
+=============================
+Waxahachie-SIC specification
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Waxahachie-SIC estimates the leakage of the downlink into the uplink subband
+of a subband full-duplex radio. Every uplink resource block (RB) has a context
+that holds an 8x8 Hermitian inverse correlation matrix P and two 8-tap complex
+weight vectors w_0 and w_1, one for each receive chain. Every second
+subcarrier gives one recursive least squares (RLS) update of a context, which
+is six updates for each RB in each OFDM symbol. The block holds 256 contexts,
+which cover the uplink subbands of two 100 MHz carriers at 30 kHz (128 RBs for
+each carrier).
+
+An update takes a regressor x (one complex transmit sample from each of the
+eight neighbouring transmit chains) and an observation d (one complex sample
+for each receive chain). In real arithmetic it computes::
+
+    pi   = P x
+    s    = x^H pi
+    r    = 1 / (lambda + s)
+    e_j  = d_j - w_j^H x                  chains j = 0, 1
+    w_j  = w_j + pi r conj(e_j)
+    P    = P - c pi pi^H                  c = r (s - f) / (s + f), f = 1 - lambda
+
+The update of P is directional forgetting. P is never divided by lambda, so
+forgetting acts only along the excited direction pi, and directions that the
+regressors do not excite keep their values. A trace bound limits the growth
+of P further. Section 2 defines the integer arithmetic exactly, and the
+reference model and the RTL must agree with it bit for bit.
+
+The design is built in ASAP7 at 1.0 GHz as three levels, which the table below
+lists.
+
+============== ================ ====== ======= ================================
+Level          Module           Copies Planned Macros
+                                       cells
+============== ================ ====== ======= ================================
+Top            ``sic_top``      1      10,000  none of its own
+Matrix bank    ``sic_bank``     4      22,000  4 x ``fakeram7_64x256``
+Weight engine  ``sic_weight``   1      20,000  4 x ``fakeram_256x128``,
+                                               1 x ``fakeregfile_64x64``
+============== ================ ====== ======= ================================
+
+The bank instances are ``u_bank0`` to ``u_bank3`` and the weight engine is
+``u_weight``. The unique logic is 52,000 cells, and the placed total is about
+118,000 cells with 21 macros. The planned sizes include hold and clock-tree
+buffers.
+
+The size parameter ``CMULTS`` is the number of complex multipliers in each
+bank engine, 2 or 3. It is set in ``sic_pkg`` after the first synthesis to the
+value whose cell count lies nearest the plan. The RTL builds and meets every
+target at both values, and every schedule in this document is given for both.
+
+Context mapping
+---------------
+
+An RB inside the programmed subband of its carrier maps to context
+``ctx = 128*carrier + (RB - first)``, where ``first`` and ``last`` are the
+carrier's active subband limits. The bank of a context is ``ctx[1:0]`` and its
+bank context is ``ctx[7:2]``, so neighbouring RBs fall in different banks. An
+RB outside the subband updates nothing.
+
+Update function
+===============
+
+Number formats
+--------------
+
+All values are two's complement integers unless marked unsigned, and a raw
+value v stands for v/2^F. The operator ``>>>`` is an arithmetic shift right
+(floor), ``sat16(v)`` clamps to [-32768, 32767], ``sat24(v)`` clamps to
+[-2^23, 2^23 - 1] and ``clz32(v)`` counts the leading zeros of a 32-bit value.
+Complex values are held as separate I and Q parts, and every rounding and
+saturation below acts on each part alone. The table below gives the formats.
+
+============ =========================== ==== =============================================
+Quantity     Width                       F    Notes
+============ =========================== ==== =============================================
+x_j          16 + 16                     15   regressor, taps j = 0 to 7
+d_j          16 + 16                     15   observation, chains j = 0, 1
+P_ij         16 (diagonal, real),        8    upper triangle stored, P_ji = conj(P_ij)
+             16 + 16 (off-diagonal)
+D            16 unsigned                 8    initial diagonal (``P_INIT``), 1 to 4095
+pi_i         16 + 16                     10
+L            16 unsigned                 16   lambda, 0x8001 to 0xFFFF
+S            about 37                    25   x^H pi, exact
+s            32                          16   S >>> 9
+R            32 unsigned                 31   r
+C            33                          31   P update scalar c
+rho          16                          15   (s - f) / (s + f)
+G_i          24 + 24                     16   C pi_i
+w_ji         16 + 16                     13   chain j, tap i
+e_j          16 + 16                     15   a priori error
+U_j          24 + 24                     22   R conj(e_j)
+============ =========================== ==== =============================================
+
+Bank update
+-----------
+
+An update of a context uses the regressor x, the stored P of the context (or
+P = D I if the context is fresh), and the lambda L and initial diagonal D that
+were in force when the update was issued. The bank computes the following
+steps in order.
+
+1. ``pi_i = sat16((sum_j P_ij * x_j + 2^12) >>> 13)`` for i = 0 to 7. The
+   products are complex, P_ij for j < i is conj(P_ji), and the sum is exact.
+   I and Q are rounded and saturated separately.
+
+2. ``S = sum_i (Re(x_i)*Re(pi_i) + Im(x_i)*Im(pi_i))``, exact, and
+   ``s = S >>> 9``.
+
+3. If s < 0, the update is a RESTART. The bank writes P = D I for the context
+   and returns R = 0, and steps 4 to 8 are left out. The bank's update counter
+   (step 8) still advances.
+
+4. ``den = min(L + s, 2^32 - 1)`` and ``R = recip(den)`` (section 2.3).
+
+5. Directional forgetting scalar. ``f = 65536 - L`` (1 - lambda at scale
+   2^-16), ``a = s - f`` and ``b = min(s + f, 2^32 - 1)``, so that b >= 1.
+   ``kb = clz32(b)``, ``bn = (b << kb) mod 2^32`` and ``an = a << kb``
+   (signed and exact). ``Yb = mrecip(bn)`` and
+   ``rho = clamp((an * Yb) >>> 40, -32767, 32767)``. Then
+   ``C = (R * rho) >>> 15``.
+
+6. Trace rule. ``TP = sum_i P_ii`` (raw) and
+   ``N = sum_i (Re(pi_i)^2 + Im(pi_i)^2)``.
+   ``trace_new = TP - ((C * N) >>> 43)``. If ``trace_new > 8*D``, then C is
+   replaced by R.
+
+7. ``G_i = sat24((C * pi_i) >>> 25)`` for each part.
+
+8. New upper triangle. The entries (i, j) with i <= j are taken in row-major
+   order (0,0), (0,1), ..., (0,7), (1,1), ..., (7,7), and a component index m
+   = 0 to 63 counts their parts in that order. A diagonal entry has one part
+   (real) and an off-diagonal entry two (real first, then imaginary). For each
+   entry, ``Q_ij = G_i * conj(pi_j)``, with
+   ``Re(Q) = Re(G_i)*Re(pi_j) + Im(G_i)*Im(pi_j)`` and
+   ``Im(Q) = Im(G_i)*Re(pi_j) - Re(G_i)*Im(pi_j)``. A diagonal entry uses the
+   real part only. For each part, ``E = (P_ij << 18) - Q_ij`` and
+   ``new = (E + (dither(n, m) << 2)) >>> 18``. Off-diagonal parts take
+   ``sat16(new)``, and diagonal entries are clamped to [1, 32767].
+
+The dither is ``dither(n, m) = bitrev16(n mod 2^16) XOR ((m * 40503) mod
+2^16)``. Here n is the bank's update counter, which counts the UPDATE
+operations that the bank has started since the core reset, RESTART updates
+included, so that the first update uses n = 0. A readout does not advance it.
+The dither spreads the rounding of step 8 evenly over one LSB, so small
+entries can still grow over many updates.
+
+The bank returns pi (step 1) and R (step 4, or 0 for a RESTART) to the weight
+engine. Steps 5 to 8 run while the weight engine works, and the new P is
+written back before the bank accepts its next operation.
+
+Reciprocals
+-----------
+
+``recip(den)`` takes a 32-bit unsigned den >= 2^15 and returns R, about
+2^47/den.
+
+1. ``k = clz32(den)``, ``n = den << k`` (bit 31 set) and
+   ``i = (n >> 23) & 255``.
+2. ``Y0 = T[i]``, a 16-bit table with ``T[i] = floor(2^25 / (513 + 2i) + 1/2)``
+   (T[0] = 65408, T[255] = 32800).
+3. ``M = n >> 15`` (17 bits), ``t = (M * Y0) >> 16``, ``u = 2^17 - t``, and
+   ``Y1 = (Y0 * u) >> 8`` (about 25 bits, Y1/2^24 is about 2^31/n).
+4. ``R = min((Y1 << k) >> 8, 2^32 - 1)``.
+
+``mrecip(n)`` takes a 32-bit n with bit 31 set, runs steps 1 to 3 with k = 0,
+and returns Y1. The same table serves both.
+
+Weight update
+-------------
+
+For each chain j = 0, 1, the weight engine computes two passes. The error pass
+runs at issue, with w = 0 if the issue's fresh flag is set.
+
+    ``e_j = sat16(d_j - ((sum_i conj(w_ji) * x_i + 2^12) >>> 13))``
+
+The update pass runs when the gain arrives, with w read again and taken as 0
+if the echoed fresh flag is set.
+
+    ``U_j = sat24((R * conj(e_j)) >>> 24)``
+
+    ``w_ji = sat16(w_ji + ((pi_i * U_j + 2^18) >>> 19))``, with pi_i * U_j a
+    complex product
+
+Every sum is exact, and each part is rounded and saturated alone. With R = 0
+(a RESTART) every U_j is 0 and w is unchanged, but it is still written back and
+sent. Every update sends its new weights on ``m_wgt`` as four beats.
+
+Storage packing
+---------------
+
+P takes 1024 bits in four SRAM quarters, quarter q holding bits
+[256q+255:256q]. The entries are packed from bit 0 upwards in the row-major
+upper-triangle order of step 8. A diagonal entry takes 16 bits and an
+off-diagonal entry 32 bits (real in the low half, imaginary in the high half).
+The 8 diagonal and 28 off-diagonal entries fill the 1024 bits exactly.
+
+w takes 512 bits in four quarters of 128 bits. It holds chain 0 taps 0 to 7,
+then chain 1 taps 0 to 7, 32 bits each with I in the low half. Quarter q is
+output beat q.
+
+Fresh contexts
+--------------
+
+The issue stage holds one valid bit for each of the 256 contexts. An operation
+on a context whose bit is 0 is issued fresh. A fresh update uses P = D I in the
+bank and w = 0 in the weight engine, and its issue sets the valid bit. A fresh
+readout returns D I (P, with the D in force at its issue) or zero (w), and
+leaves the bit as it is. The design never uses a memory word that it has not
+written, because the value read for a fresh context is replaced.
+
+Operation
+=========
+
+Issue stage
+-----------
+
+The issue stage in the top pairs the head of the regressor stream with the head
+of the observation stream, which the weight engine holds and reports by its
+tag. Regressors enter a two-entry skid buffer. The tags are compared before
+anything is issued, and the resynchronisation rules of the interface
+specification (section 6) apply when they differ. A pair whose RB lies outside
+its carrier's active subband is consumed on both streams and updates nothing.
+
+The stage issues at most one operation in a cycle, in arrival order. Issue
+cycle T is the cycle in which the top's issue register holds the operation. An
+UPDATE of the head pair is issued when all of the following hold:
+
+- the context's bank is ready (section 3.3),
+- at least 4 beats of output credit remain,
+- at least ``MIN_ISSUE_GAP`` = 17 cycles have passed since the last issue of
+  any operation,
+- the cycle is not a forbidden delta after an earlier update (section 3.3).
+
+Output credit starts at ``OUT_FIFO_BEATS`` = 16. Each UPDATE takes 4 and each
+beat taken by the sink returns 1, so the weight engine's output FIFO can always
+hold the beats of every update in flight.
+
+A readout, one at a time, is issued as a READ_P operation to the context's bank
+or a READ_W operation to the weight engine, when the context's bank is ready.
+It has priority over the head pair in the same cycle and obeys the same issue
+spacing. An out-of-subband pair and an observation dropped by
+resynchronisation are issued as DROP_OBS to the weight engine, which pops the
+head observation. DROP_OBS also takes an issue slot.
+
+Buses and crossbar
+------------------
+
+The issue bus ``iss_*`` runs west and east from the issue register. Each side
+carries only its own banks' operations (west: banks 0 and 1, east: banks 2 and
+3). The return bus ``ret_*`` comes back to the weight engine. The weight issue
+bus ``wiss_*`` is held by the same issue register and goes to the weight
+engine. The table below lists their fields.
+
+=========== ================================================================= =====
+Bus         Fields (bits)                                                     Total
+=========== ================================================================= =====
+``iss_*``   valid (1), op (2: 0 UPDATE, 1 READ_P), bank (2), bank context     300
+            (6), fresh (1), lambda (16), pinit (16), x (256)
+``ret_*``   valid (1), op (2: 0 GAIN, 1 P beat), ctx (8), fresh (1, echoed),  302
+            beat (2), data (288)
+``wiss_*``  valid (1), op (2: 0 UPDATE, 1 READ_W, 2 DROP_OBS), ctx (8),       268
+            fresh (1), x (256)
+=========== ================================================================= =====
+
+For a GAIN, ``ret_data`` holds pi_i at [32i+31:32i] (I low) and R at
+[287:256]. For a P beat it holds one quarter at [255:0], with [287:256] = 0.
+Lambda and D travel with every operation, so an update uses the values that
+applied at its issue, and no configuration wire enters a bank.
+
+Each bank has two straps that the top ties. ``bank_id[1:0]`` is compared with
+the bank field of the issue, and ``far`` is 1 on ``u_bank0`` and ``u_bank3``.
+A bank registers ``iss_in_*`` at its inner edge, uses an operation addressed
+to it, and forwards every operation on ``iss_out_*`` from a register at its
+outer edge. A near bank's ``ret_out_*`` register takes its own result, or in
+any other cycle the ``ret_in_*`` port, which comes combinationally from the
+far bank's ``ret_out_*`` register. The far banks leave ``iss_out_*`` open and
+get ``ret_in_*`` tied to 0. The two near banks' ``ret_out_*`` buses meet at the
+weight engine's gain input register, with no register of the top between.
+
+Two results never reach one register in the same cycle, because every
+operation has its own issue cycle, issues are at least 17 cycles apart, and the
+round trip is the same for every bank. A READ_P occupies the return bus for 4
+cycles, which is less than the issue spacing.
+
+Cycle schedule
+--------------
+
+Every operation takes a fixed number of cycles that depends only on
+``CMULTS``, so the issue stage knows when each bank and the weight engine are
+free. The constants live in ``sic_pkg``, and the table below gives their values.
+
+======================= =================================================== ========== ==========
+Constant                Meaning                                             CMULTS = 2 CMULTS = 3
+======================= =================================================== ========== ==========
+``BANK_LAT``            bank start to its ``ret_out`` register               47         37
+``BANK_BUSY``           bank start to the earliest next start                86         65
+``READP_BUSY``          cycles that a READ_P keeps its bank busy             8          8
+``ROUND_TRIP``          ``BANK_LAT + 4``, issue to the gain input register   51         41
+``W_ERR_READ``          issue to the w read of the error pass                2          2
+``W_UPD_READ``          gain register to the w read of the update pass       1          1
+``W_WRITE``             gain register to the w write                         14         14
+``OUT_FIFO_BEATS``      output FIFO depth in beats                           16         16
+``MIN_ISSUE_GAP``       least spacing of any two issues                      17         17
+======================= =================================================== ========== ==========
+
+The table below gives the schedule of one UPDATE issued at T. A far bank
+starts at S = T + 2 and a near bank at S = T + 3, because a near bank delays
+its own operations by two cycles after its ``iss_in`` register. Both deliver
+their result to the gain input register at the same cycle.
+
+================================================== ========================= ========== ==========
+Event                                              Cycle                     CMULTS = 2 CMULTS = 3
+================================================== ========================= ========== ==========
+Issue register holds the operation                 T                         T          T
+Near bank ``iss_in`` register, weight ``wiss``     T + 1                     T + 1      T + 1
+register
+Near bank ``iss_out`` register, far bank           T + 2                     T + 2      T + 2
+``iss_in`` register (far bank start)
+w read of the error pass                           T + ``W_ERR_READ``        T + 2      T + 2
+Near bank start                                    T + 3                     T + 3      T + 3
+Far bank ``ret_out`` register                      T + 2 + ``BANK_LAT``      T + 49     T + 39
+Near bank ``ret_out`` register (either result)     T + 3 + ``BANK_LAT``      T + 50     T + 40
+Weight engine gain input register                  T + ``ROUND_TRIP``        T + 51     T + 41
+w read of the update pass                          T + RT + ``W_UPD_READ``   T + 52     T + 42
+w write                                            T + RT + ``W_WRITE``      T + 65     T + 55
+First weight beat offered on ``m_wgt``             T + RT + B                T + 51 + B T + 41 + B
+Bank write-back of P, before                       S + ``BANK_BUSY``         S + 86     S + 65
+================================================== ========================= ========== ==========
+
+RT stands for ``ROUND_TRIP``. The offset B from the gain to the first weight
+beat is given in the interface specification, section 4. Inside
+``BANK_LAT`` the engine reads all four SRAMs of the context in one cycle,
+unpacks the 36 entries into a 1024-bit P register, streams P through the
+``CMULTS`` complex multiply-accumulate units row by row, forms x^H pi row by
+row in a small real unit, adds lambda and takes the reciprocal in at most 5
+cycles. Each SRAM is accessed twice in an update (read and write-back), and its
+clock is gated in between.
+
+A READ_P reads the four SRAMs of the context in one cycle, or gives D I if it
+is fresh, and returns beats 0 to 3 in cycles T + RT to T + RT + 3, so that the
+weight engine fills a 1024-bit snapshot in one piece. A READ_W copies w from
+the weight SRAMs into the same snapshot.
+
+The issue rules follow from the schedule, as the table below shows. The
+forbidden deltas keep the error-pass read of a new operation off the cycles in
+which the single-port weight SRAMs serve an earlier update.
+
+=================================================== ============================================ ========== ==========
+Rule                                                Value                                        CMULTS = 2 CMULTS = 3
+=================================================== ============================================ ========== ==========
+Same-bank spacing of two updates                    max(``BANK_BUSY``, RT + ``W_WRITE`` -        86         65
+                                                    ``W_ERR_READ`` + 1)
+Spacing after a READ_P to the same bank             ``READP_BUSY``, at least 17                  17         17
+Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         50         40
+Forbidden delta (w write)                           RT + ``W_WRITE`` - ``W_ERR_READ``            63         53
+=================================================== ============================================ ========== ==========
+
+A bank is ready when the same-bank spacing has passed since its last update.
+In bank-interleaved order neither forbidden delta ever falls on an issue,
+because issues then lie at multiples of 17 cycles, or at the offsets 0, 17,
+34 and 51 in every 86 cycles.
+
+Latency and throughput
+======================
+
+Round trip
+----------
+
+The round trip from issue to the gain at the weight engine is at most 56
+cycles, the same for every bank, and at most 64 because the error delay SRAM
+holds 64 slots. The table below is the budget for a far bank. The split inside
+``BANK_LAT`` is the engine's allocation and only its sum is visible.
+
+=================================================== ========== ==========
+Step                                                CMULTS = 2 CMULTS = 3
+=================================================== ========== ==========
+Issue register to near bank ``iss_in`` register     1          1
+Near bank ``iss_out`` to far bank ``iss_in``        1          1
+SRAM read and P register load                       2          2
+P x, 64 complex products                            32         22
+Multiply-accumulate pipeline                        4          4
+Last x^H pi term, sum and lambda                    3          3
+Reciprocal                                          5          5
+Far bank ``ret_out`` register                       1          1
+Near bank ``ret_out`` register                      1          1
+Weight engine gain input register                   1          1
+Total (``ROUND_TRIP``)                              51         41
+Margin to 56 cycles                                 5          15
+=================================================== ========== ==========
+
+The six steps from the SRAM read to the far bank's ``ret_out`` register make
+up ``BANK_LAT`` (47 and 37). A near bank's start delay of two cycles replaces
+the two cycles of forwarding, so its total is the same.
+
+Bank interval and symbol
+------------------------
+
+A symbol of 35.7 us is 35,700 cycles and carries 1536 updates, which is 384
+for each bank. In bank-interleaved order the four banks are issued in turn
+17 cycles apart, so each bank sees one update every
+max(same-bank spacing, 4 x 17) cycles. The table below gives the resulting
+figures, with A (regressor handshake to issue) and B (gain to first weight
+beat) as in the interface specification, section 4.
+
+=================================================== ================== ==================
+Figure                                              CMULTS = 2         CMULTS = 3
+=================================================== ================== ==================
+Update interval of one bank (goal at most 90)       86                 68
+Last issue after the first                          32,989             26,095
+Last weight beat after the first regressor          33,043 + A + B     26,139 + A + B
+handshake
+Margin to 35,700 cycles                             2,657 - A - B      9,561 - A - B
+=================================================== ================== ==================
+
+At ``CMULTS`` = 2 the bank sets the interval (86 against the 68 of four issue
+slots), and at 3 the issue spacing of the weight engine sets it. The last issue
+is the 384th update of bank 3, at 3 x 17 + 383 x interval. The output credit
+does not slow this order as long as the first update's four beats are taken
+before the bank's next issue, which holds when RT + B + 5 is at most the
+interval (B at most 30 at ``CMULTS`` = 2 and at most 22 at 3).
+
+The figures assume that every item lies in a subband and that neither source
+nor sink stalls. Ascending subcarrier order is handled correctly but slowly, as
+the interface specification (section 3) states.
+
+Bench figures
+-------------
+
+The sustained-workload run prints the figures below, which the top's locked
+limits hold as goals.
+
+============================== ============================================================= ==========
+Figure                         Meaning                                                       Goal
+============================== ============================================================= ==========
+``update_interval_cycles``     mean cycles between issues to one bank, worst bank            at most 90
+``symbol_cycles``              first regressor handshake to last weight beat of one symbol   at most
+                                                                                             35,700
+``round_trip_cycles``          longest issue-to-gain latency of any bank                     at most 56
+``round_trip_spread_cycles``   longest minus shortest issue-to-gain latency over all banks   0
+============================== ============================================================= ==========
+
+The issue cycle is not visible at the ports under load, so the two round-trip
+figures come from the round-trip monitors (``RT_BANKb``), which the bench reads
+at the end of the run. The isolated-update run ties the monitors to the ports
+through the fixed offsets A and B.
+
+Registers
+=========
+
+The registers are 32 bits wide at byte addresses on APB and live in the core
+domain. The table below gives the map. Bits that no field names read 0 and are
+ignored on write.
+
+========= ============== ========= ============ =====================================================
+Address   Name           Access    Reset        Fields
+========= ============== ========= ============ =====================================================
+0x000     ``ID``         RO        0x53494301   identification
+0x004     ``STATUS``     RO, W1C   0x00000001   [0] core reset seen (sticky, W1C), [1] tag mismatch
+                                                seen (sticky, W1C), [2] readout busy (RO), [3]
+                                                readout done (RO)
+0x008     ``LAMBDA``     RW,       0x0000FD71   [15:0] L
+                         shadow
+0x00C     ``P_INIT``     RW        0x00000100   [15:0] D
+0x010     ``SUBBAND0``   RW,       0x000001FF   [8:0] first RB, [24:16] last RB of carrier 0
+                         shadow
+0x014     ``SUBBAND1``   RW,       0x000001FF   as ``SUBBAND0``, carrier 1
+                         shadow
+0x018     ``CTX_RESET``  WO        none         [7:0] ctx, [8] all contexts
+0x01C     ``READOUT``    RW        0x00000000   [7:0] ctx, [8] 0 = P, 1 = w
+0x020     ``RT_CLEAR``   WO        none         any write clears the round-trip monitors
+0x024     ``ERR_COUNT``  RO, write 0x00000000   [15:0] tag mismatches, saturating at 0xFFFF
+                         clears
+0x030+4b  ``RT_BANKb``   RO        0x00000000   [7:0] shortest, [15:8] longest issue-to-gain
+                                                latency of bank b = 0 to 3, [31] seen since clear
+0x080+4k  ``READ_DATA``  RO        undefined    word k = 0 to 31 of the readout snapshot
+========= ============== ========= ============ =====================================================
+
+The reset value of ``LAMBDA`` is lambda = 0.99001 and that of ``P_INIT`` is
+D = 1.0. The reset value of each ``SUBBAND`` has last < first, which is an
+empty subband, so no update runs after a core reset until software programs a
+subband.
+
+Some writes are rejected. A rejected write completes with PSLVERR = 1 and
+changes nothing. The table below gives the rules.
+
+================== ==============================================================
+Register           Write rejected when
+================== ==============================================================
+``LAMBDA``         L < 0x8001
+``P_INIT``         D = 0 or D > 4095
+``SUBBAND0/1``     last >= first and last - first > 127
+``READOUT``        a readout is busy (``STATUS[2]`` = 1)
+any address        it is not in the map, or ``apb_paddr[1:0]`` is not 0
+================== ==============================================================
+
+A read of an address outside the map also gives PSLVERR = 1, with data 0.
+Writes to the read-only registers are ignored without an error, and the
+write-only registers read 0.
+
+Shadow registers read back the last written value. ``LAMBDA`` and the two
+``SUBBAND`` registers copy to their active values together when the item that
+carries the regressor TLAST leaves the issue stage (issued, consumed or
+dropped), and that item still uses the old values. When a carrier's active
+range changes, its 128 valid bits are cleared. ``P_INIT`` is not shadowed and
+applies from the next issue. A ``CTX_RESET`` write clears the valid bit of the
+context, or all 256 bits when [8] is set, so the next issue of it is fresh.
+
+A ``READOUT`` write sets ``STATUS[2]`` and clears ``STATUS[3]``. When the
+snapshot is complete, ``STATUS[2]`` clears and ``STATUS[3]`` sets. For P, word
+k is bits [32k+31:32k] of the packed 1024 bits. For w, words 0 to 15 are the
+taps in packing order and words 16 to 31 read 0. ``READ_DATA`` is undefined
+before the first readout after a core reset and while a readout is busy.
+
+A round-trip monitor records the latency from the issue of an UPDATE to its
+gain at the weight engine, which is ``ROUND_TRIP`` for every bank when the
+design is correct. After a core reset or an ``RT_CLEAR`` write, [31] is 0 and
+[15:0] read 0. The first gain of a bank sets [31] and both fields, and every
+later gain lowers the shortest or raises the longest field.
+
+Resets
+======
+
+The core reset ``rst_n`` and the APB reset ``presetn`` are active low. Each is
+asserted asynchronously at the stream handshakes and released through a two-flop
+synchronizer in its own clock, and each is also synchronized into the other
+domain. Registers use the synchronized resets synchronously, because no ASAP7
+scan flop has an asynchronous reset. Data-path registers that need no reset
+get none.
+
+``s_reg_tready``, ``s_obs_tready`` and ``m_wgt_tvalid`` are gated by the raw
+``rst_n`` as well as by the synchronized reset. They are low from the cycle in
+which ``rst_n`` falls, so no stream handshake completes into logic that is in
+reset. The weight engine has its own port ``rst_raw_n`` for that gating. The
+partitions get the top's synchronized core reset as ``rst_n`` and register it
+once at their boundary.
+
+What each reset does
+--------------------
+
+The table below gives what each reset alone does.
+
+============ ===========================================================================
+Reset        Effect
+============ ===========================================================================
+``rst_n``    All core state returns to reset. Both subbands are empty, ``LAMBDA`` and
+             ``P_INIT`` return to their reset values, every valid bit is 0, the skid
+             buffer, observation queue and output FIFO are empty, operations in flight are
+             abandoned, the bank update counters are 0 and ``STATUS[0]`` is set. A weight
+             packet under way ends without TLAST. The APB half of the crossing is cleared,
+             and APB transfers complete at once with PSLVERR = 1 while the core is in
+             reset as seen in ``pclk``. After release, both streams drop items up to and
+             including their next TLAST.
+``presetn``  The APB half of the crossing is idle and the core half is cleared. The
+             registers and all other core state are kept, and the streams run on.
+============ ===========================================================================
+
+SRAM contents are kept through a reset but are not used, because every
+context is fresh afterwards.
+
+Minimum length
+--------------
+
+Each reset must be asserted for at least 3 ``pclk`` cycles (30 ns). The length
+is set by the slowest clock that must see the reset, ``pclk``, and by the APB
+crossing, for the reasons below.
+
+- A pulse of 30 ns contains at least two ``pclk`` edges with full setup and
+  hold margin, whatever the phase. The two-flop synchronizers of ``presetn``
+  and of ``rst_n`` in the ``pclk`` domain therefore hold their output asserted
+  for at least one full ``pclk`` cycle, even when the first stage goes
+  metastable at both ends of the pulse. One cycle clears every synchronous
+  register of the ``pclk`` domain.
+- In the ``clk`` domain the same pulse is 30 cycles. The core needs 2 cycles
+  for its synchronizer, 1 for the partition boundary register and 1 to clear
+  its registers, and its pipelines hold no state that takes longer, since
+  every operation in flight is abandoned by clearing its valid bits.
+- The crossing is a request toggle and an acknowledge toggle through two-flop
+  synchronizers without reset. The ``pclk`` half holds its request toggle at 0
+  while either reset is seen in ``pclk``. The core half is held in reset by
+  that same condition, passed through one ``pclk`` register and a ``clk``
+  synchronizer, so it leaves reset after the ``pclk`` half, and it clears its
+  acknowledge toggle at least one ``pclk`` cycle before the ``pclk`` half can
+  complete a transfer. With a pulse of 3 ``pclk`` cycles, both synchronizers
+  have therefore flushed to the reset values before either half acts on them,
+  and neither half sees a stale toggle.
+
+Both resets may be asserted together, in any order and overlap. A reset shorter
+than 30 ns is not supported.
+
+Modes and test
+==============
+
+The design has two modes, which the table below defines.
+
+========== ============ ============= ===============================================
+Mode       ``scan_en``  ``test_mode`` Clocks
+========== ============ ============= ===============================================
+``func``   0            0             ``clk`` 1.0 GHz, ``pclk`` 100 MHz
+``shift``  1            1             ``clk`` and ``pclk`` both shift at 100 MHz
+========== ============ ============= ===============================================
+
+Every flop is on a scan chain except the first stage of each synchronizer. A
+chain stays within one clock domain and one level, so no chain needs a lockup
+latch. The RTL of each level has the scan ports and ties ``scan_out`` to 0,
+and the flow stitches the chains. The top has 7 chains, which the table below
+lists. The banks and the weight engine have one chain each, which the top
+connects to its own ports.
+
+======= ============================== ===========
+Chain   Flops                          Clock
+======= ============================== ===========
+0       top logic                      ``clk``
+1       top logic (APB half)           ``pclk``
+2 to 5  ``u_bank0`` to ``u_bank3``     ``clk``
+6       ``u_weight``                   ``clk``
+======= ============================== ===========
+
+``rst_n`` and ``presetn`` are held high during shift. The SRAMs are not
+scanned.
+
+Clocks
+======
+
+The core clock ``clk`` runs at 1.0 GHz. It is signed off for setup at SS,
+0.63 V, 100 C and for hold at FF, with 30 ps setup uncertainty, 10 ps hold
+uncertainty and 5% OCV derates on cells and nets. The APB clock ``pclk`` runs
+at 100 MHz and is asynchronous to ``clk``. The only paths between the two
+domains are the reset synchronizers and the APB crossing, whose request
+fields are held stable while their toggle crosses.
+
+Clock gates are the kit's integrated clock gate cells behind
+``sic_clock_gate``, with the test enable driven by ``test_mode | scan_en`` of
+the level, so every gate is open in ``shift``. Each SRAM has its own gate,
+which opens only in the cycles in which the SRAM is accessed.
+
+The SRAM Liberty views ask for 50 ps of hold on every input, which at the
+fast corner would put hold buffers on about 4,900 SRAM inputs (4,240 in the
+banks and 700 in the weight engine). Each SRAM's clock is therefore taken about
+50 ps ahead of the clock of the registers that drive it, which the setup slack
+of those paths allows. This figure rests on the typical-only SRAM Liberty
+views and is an estimate. The SRAMs are timed with a 10% derate for that
+reason.
+
+Port registers of every level share one mean clock arrival within 30 ps. The
+top's tree delivers ``clk`` to each partition pin earlier than to its own
+registers by that partition's insertion delay, so that the budgets of
+section 9.7 add up across the levels.
+
+Floorplan
+=========
+
+Die and row
+-----------
+
+The die is a strip of about 6:1, 830 x 140 um, set by the downlink precoder to
+the north and the uplink FFT and canceller to the south. The partitions stand
+in one row. From west to east they are ``u_bank0`` (far), ``u_bank1`` (near),
+the centre column, ``u_bank2`` (near) and ``u_bank3`` (far). The centre column
+holds ``u_weight`` in its south part, over the observation and weight pins,
+and the top logic in the 30 um above it, under the regressor pins and level
+with the banks' bus band. The west banks are mirrored (MY), so that every
+bank has its inner edge towards the centre.
+
+The width and height follow from the partitions, as the table below shows.
+
+======================================== ==========
+Item                                     um
+======================================== ==========
+Four banks, 150 each                     600
+Centre column                            170
+Four channels of at most 12              48
+Margins at the short edges, 6 each       12
+Width                                    830
+Bank height                              120
+Top channel along the north side         10
+Margins at the long edges, 5 each        10
+Height                                   140
+======================================== ==========
+
+The top channel carries ``clk``, the resets, APB, scan and the straps. The
+channels between partitions are at most 12 um wide and carry no bus along
+them. The buses cross them straight from one partition edge to the facing
+edge.
+
+Partition sizes
+---------------
+
+Each partition's core area is the cell area plus the macro area, over the
+utilisation at RTL freeze. The average placed cell area is estimated at
+0.155 um^2, for a mix of about one cell in five a scan flop
+(SDFHx1_ASAP7_75t_R, 0.36 um^2) and the rest gates and buffers of about
+0.10 um^2 on average. The synthesized and placed cell areas replace this
+estimate in the run table. Macro areas are the LEF outlines. The table below
+gives the derivation.
+
+================================ ==================== ====================
+Item                             Bank                 Weight engine
+================================ ==================== ====================
+Planned cells                    22,000               20,000
+Cell area at 0.155 um^2          3,410 um^2           3,100 um^2
+Macros                           4 x 33.25 x 46.80    4 x 16.72 x 84.00,
+                                                      1 x 8.36 x 28.00
+Macro area                       6,224 um^2           5,852 um^2
+Utilisation at RTL freeze        54%                  52%
+Core area                        17,841 um^2          17,215 um^2
+Outline                          150 x 120 um         170 x 100 um
+================================ ==================== ====================
+
+Utilisation is the area of standard cells, taps and macros over the core area,
+on the placed database. At the chosen outlines it is about 53.5% for the bank
+and 52.7% for the weight engine, and the synthesized cell area moves both.
+
+Bank
+----
+
+The four SRAMs of a bank stand in two columns of two at its south, 93.6 um
+tall. Their M4 pins are on one vertical edge, so the west column is placed MY
+and the east column R0, and the pins of both face a central logic spine of
+83.5 um, which holds the engine. Each SRAM has 521 signal pins along 46.80 um
+of edge. The 26 um band along the north edge carries the issue and return
+buses straight across the bank, above the SRAMs (93.6 + 26 = 119.6 um). The
+bus ports sit in that band, ``iss_in`` and ``ret_out`` on the inner edge and
+``iss_out`` and ``ret_in`` on the outer edge. Clock, reset, scan and straps
+are on the north edge.
+
+Bus band
+--------
+
+The band is sized by the 602 wires that cross it (300 of ``iss_*`` and 302 of
+``ret_*``), and by the 602 ports on each of the inner and outer edges. Ports on
+a vertical edge and wires that run east and west use the horizontal layers.
+M2 serves the cells in the band, so the buses use M4 (48 nm pitch) and M6
+(64 nm pitch). These pitches are the same as those of the vertical layers M5
+and M7. The table below gives the track count.
+
+=================================== ==========
+Item                                Value
+=================================== ==========
+M4 tracks per um (48 nm)            20.8
+M6 tracks per um (64 nm)            15.6
+Tracks in 26 um                     947
+Bus wires                           602
+Share of the band's tracks          64%
+=================================== ==========
+
+A third of the tracks stays free for the band's own registers, the M6 supply
+straps and pin access. A band of 17 um would hold the buses only at every
+track, and one of 33 um would be needed for a port on every second track.
+
+Weight engine
+-------------
+
+The weight engine's four 84 um tall SRAMs stand in two mirrored pairs around
+its datapath (2 x 33.44 um), and the delay SRAM stands beside the error logic.
+The remaining 16 um of height and 103 um of width hold the datapath, the
+snapshot buffer and the output FIFO. The bus inputs (``wiss_*`` and the two
+``ret_*`` buses, 872 bits) and the signals to the top are on its north edge,
+and the stream ports on its south edge. SRAMs keep R0 or MY, so their M4 pins
+stay on a vertical edge.
+
+Pins
+----
+
+The top's pins are placed by edge, as the table below gives. Pins on the north
+and south edges use the vertical layers M5 and M7, and pins on the west edge
+the horizontal layers M4 and M6.
+
+================================ ========================== =====
+Group                            Edge                       Pins
+================================ ========================== =====
+Regressor stream                 north, middle third        276
+``clk``, ``rst_n``               north, centre              2
+Observation stream               south, middle third        84
+Weight stream                    south, middle third        141
+APB, ``pclk``, ``presetn``       west                       83
+Test                             west                       16
+================================ ========================== =====
+
+The middle third of a long edge is 277 um, so the regressor pins have about
+1 um each, which is 20 tracks of M5.
+
+Port budgets
+------------
+
+The top's budgets are 500 ps for regressor inputs, 450 ps for observation
+inputs, 450 ps for weight outputs and 4 ns for APB, each counted from the mean
+clock arrival. The partitions' budgets are derived from them and from the wire
+lengths of the floorplan. A top path from a die pin to a partition pin is at
+most about 20 um with one buffer, which is allowed 50 ps. A path between two
+partitions is one wire across a channel, or at most about 120 um of the top.
+Every partition port meets a register within one wire of the port, so a
+sending partition delivers its outputs within 250 ps of the clock. The table
+below gives the budgets (input delay for inputs, output delay for outputs).
+
+================================ ======== ====== ========== =============================================
+Ports                            Level    Dir    Budget     Derivation
+================================ ======== ====== ========== =============================================
+``s_obs_*``                      weight   in     500 ps     top 450 ps + 50 ps of top wire
+``m_wgt_*``                      weight   out    500 ps     top 450 ps + 50 ps of top wire
+``wiss_*``                       weight   in     300 ps     issue register above the weight engine
+``ret_*`` inputs                 weight   in     400 ps     near bank 250 ps + about 120 um of top
+outputs to the top               weight   out    750 ps     registered, top register within 40 um
+``rd_addr``                      weight   in     300 ps     top register within 40 um
+``rd_data``                      weight   out    400 ps     combinational from ``rd_addr``
+``iss_in_*``                     bank     in     300 ps     issue register or near bank, plus 100 um
+``iss_out_*``                    bank     out    750 ps     far bank ``iss_in`` at 300 ps, less channel
+``ret_in_*``                     bank     in     300 ps     far bank 250 ps + 12 um channel
+``ret_out_*``                    bank     out    750 ps     near bank ``ret_in`` or weight input
+================================ ======== ====== ========== =============================================
+
+Two paths are not a register at the port. ``ret_in`` to the ``ret_out``
+register crosses the whole bank (about 150 um and a multiplexer), which the
+670 ps left by a 300 ps input budget holds. The snapshot read from
+``rd_addr`` to ``rd_data`` is a 32-to-1 word multiplexer of flops, which has
+270 ps between its two budgets.
+
+Power grid and IR drop
+----------------------
+
+Partitions route signals on M1 to M6, and their supply pins are their M6
+straps. The top routes signals on M1 to M7 in its own area and on M7 over the
+partitions, and carries power on an M8 and M9 mesh that drops onto the
+partition straps. For the top's IR analysis the supply is fed at points on M9
+on a 40 um grid, which stand for the chip grid above.
+
+The static drop of the two levels adds, so the requirement's 3% of the supply
+is shared out, as the table below gives. Macro power for IR is 3 mW for each
+64x256, 4 mW for each 256x128 and 2 mW for the two-port SRAM at full
+activity, added to what their Liberty states.
+
+==================== ========== =========== =============================
+Level                Share      At 0.70 V   Macro power for IR
+==================== ========== =========== =============================
+Top                  2.0%       14 mV       from the partitions
+Bank                 1.0%       7 mV        12 mW
+Weight engine        1.0%       7 mV        18 mW
+==================== ========== =========== =============================
+
+Budgets
+=======
+
+The table below lists the budgets that each level is held to.
+
+================================== ============ ============ =============
+Item                               Top          Bank         Weight engine
+================================== ============ ============ =============
+Planned cells, placed              10,000       22,000       20,000
+Locked ``cells`` (twice the plan)  20,000       44,000       40,000
+Utilisation at RTL freeze          outline      54%          52%
+Static IR drop per rail            2.0%         1.0%         1.0%
+SLVT share of cells                at most 25%  at most 25%  at most 25%
+Signal layers                      M1 to M7     M1 to M6     M1 to M6
+================================== ============ ============ =============
+
+The SLVT share is counted at each level on its placed database.
+
+Memories
+========
+
+The 21 macros are the kit's SRAMs behind the project's wrappers, as the table
+below lists. The kit ships no usable simulation model for them, so the project
+has its own. It reads one cycle after the clock edge that samples an access
+without write, holds the data until the next read, returns the old word on a
+write, and writes the new word without merging the old one.
+
+=================== ======================= ============== ========================= ==============
+Macro               Wrapper                 Size (um)      Use                       Per level
+=================== ======================= ============== ========================= ==============
+fakeram7_64x256     ``sic_sram_64x256``     33.25 x 46.80  a quarter of P for 64     4 per bank
+                                                           bank contexts
+fakeram_256x128     ``sic_sram_256x128``    16.72 x 84.00  a quarter of w for 256    4 in the
+                                                           contexts                  weight engine
+fakeregfile_64x64   ``sic_sram_2p_64x64``   8.36 x 28.00   a priori error delay      1 in the
+                                                           line, two-port            weight engine
+=================== ======================= ============== ========================= ==============
+
+The delay SRAM is written with e (64 bits) at the issue slot, whose address is
+a free-running slot counter, and read at the gain one round trip later.
+
+Changes against the plan
+========================
+
+The table below lists where this specification departs from the plan and why.
+
+=================================== ==================================== ==================================================
+Change                              Plan                                 Reason
+=================================== ==================================== ==================================================
+Directional forgetting (section     P divided by lambda, left out when   Under one-layer traffic the trace rule switched
+2.2, step 5), trace rule kept as    the trace would exceed 8D            forgetting off for good. Forgetting along pi only
+a bound (step 6)                                                         keeps unexcited directions as they are.
+``LAMBDA_INV`` register dropped     lambda and its reciprocal            P is never divided by lambda.
+Symbol number in TUSER [16:13],     13-bit tag, both streams dropped     Resynchronisation could pair regressors and
+TUSER 17 bits                       to the next TLAST                    observations of different symbols. The older
+                                                                         stream is dropped.
+D at most 4095, RESTART when s < 0  D bounded only by the format         Saturating single entries made P indefinite.
+Dithered rounding, diagonal at      rounding to nearest                  16-bit rounding stopped small entries from
+least 1                                                                  growing.
+Lambda and D on the issue bus,      shadow registers applied at the      A lambda change reached updates in flight.
+switch when the TLAST item leaves   next TLAST, wires into the banks
+the issue stage
+One atomic READ_P returning 4       four READ_P operations, one for      A readout under traffic could mix two versions
+beats into a snapshot buffer        each quarter                         of P.
+Own multipliers for the error pass  two multipliers shared by both       Passes of different updates never compete for a
+and the update pass                 passes in 33 product slots           multiplier.
+Seven scan chains, one for each     partition chains joined with         No chain crosses a clock domain or a level, and
+level and clock domain              lockup latches                       each chain can be shifted alone.
+=================================== ==================================== ==================================================
