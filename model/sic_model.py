@@ -242,7 +242,8 @@ def weight_error(w, x, d):
     return errors
 
 
-def weight_update(w, errors, pi, r):
+def weight_update(w, errors, pi, r, n):
+    """New w with dithered rounding; n is the weight engine's update counter."""
     new_w = []
     for chain in range(CHAINS):
         er, em = errors[chain]
@@ -252,8 +253,9 @@ def weight_update(w, errors, pi, r):
         for i in range(TAPS):
             pr, pm = pi[i]
             wr, wm = w[chain][i]
-            taps.append((sat16(wr + ((pr * ur - pm * um + (1 << 18)) >> 19)),
-                         sat16(wm + ((pr * um + pm * ur + (1 << 18)) >> 19))))
+            m = 2 * (TAPS * chain + i)
+            taps.append((sat16(wr + ((pr * ur - pm * um + (dither(n, m) << 3)) >> 19)),
+                         sat16(wm + ((pr * um + pm * ur + (dither(n, m + 1) << 3)) >> 19))))
         new_w.append(taps)
     return new_w
 
@@ -367,6 +369,7 @@ class SicModel:
         self.subband_active = [SUBBAND_RESET, SUBBAND_RESET]
         self.valid = [False] * CONTEXTS
         self.bank_count = [0] * BANKS
+        self.weight_count = 0
         self.reg_queue = []
         self.obs_queue = []
         self.drop_reg = True
@@ -477,7 +480,8 @@ class SicModel:
 
         errors = weight_error(w, x, d)
         new_p, result = bank_update(p, x, lam, self.pinit, n)
-        new_w = weight_update(w, errors, result.pi, result.r)
+        new_w = weight_update(w, errors, result.pi, result.r, self.weight_count)
+        self.weight_count += 1
         self.p_store[ctx] = new_p
         self.w_store[ctx] = new_w
         self.beats.extend(weight_beats(ctx, new_w))
