@@ -499,12 +499,14 @@ Register           Write rejected when
 ``P_INIT``         D = 0 or D > 4095
 ``SUBBAND0/1``     last >= first and last - first > 127
 ``READOUT``        a readout is busy (``STATUS[2]`` = 1)
+``ID``,            always (read-only)
+``RT_BANKb``,
+``READ_DATA``
 any address        it is not in the map, or ``apb_paddr[1:0]`` is not 0
 ================== ==============================================================
 
-A read of an address outside the map also gives PSLVERR = 1, with data 0.
-Writes to the read-only registers are ignored without an error, and the
-write-only registers read 0.
+A read of an address outside the map, or of a write-only register
+(``CTX_RESET``, ``RT_CLEAR``), gives PSLVERR = 1 with data 0.
 
 Shadow registers read back the last written value. ``LAMBDA`` and the two
 ``SUBBAND`` registers copy to their active values together when the item that
