@@ -187,12 +187,16 @@ if the echoed fresh flag is set.
 
     ``U_j = sat24((R * conj(e_j)) >>> 24)``
 
-    ``w_ji = sat16(w_ji + ((pi_i * U_j + 2^18) >>> 19))``, with pi_i * U_j a
-    complex product
+    ``w_ji = sat16(w_ji + ((pi_i * U_j + (dither(n, m) << 3)) >>> 19))``,
+    with pi_i * U_j a complex product
 
-Every sum is exact, and each part is rounded and saturated alone. With R = 0
-(a RESTART) every U_j is 0 and w is unchanged, but it is still written back and
-sent. Every update sends its new weights on ``m_wgt`` as four beats.
+Every sum is exact, and each part is rounded and saturated alone. The dither is
+the function of section 2.2. Here n is the weight engine's update counter,
+which counts the UPDATE operations since the core reset (the first uses
+n = 0), and m = 16j + 2i for the real part and 16j + 2i + 1 for the imaginary
+part. With R = 0 (a RESTART) every U_j is 0, and because the dither term is
+below 2^19, w is unchanged. It is still written back and sent.
+Every update sends its new weights on ``m_wgt`` as four beats.
 
 Storage packing
 ---------------
@@ -911,6 +915,9 @@ switch when the TLAST item leaves   next TLAST, wires into the banks
 the issue stage
 One atomic READ_P returning 4       four READ_P operations, one for      A readout under traffic could mix two versions
 beats into a snapshot buffer        each quarter                         of P.
+Dithered rounding of the weight     rounding to nearest                  Increments below half an LSB were lost, so the
+update (section 2.4)                                                     weights stopped short of a new leakage channel
+                                                                         under one-layer traffic.
 Own multipliers for the error pass  two multipliers shared by both       Passes of different updates never compete for a
 and the update pass                 passes in 33 product slots           multiplier.
 Seven scan chains, one for each     partition chains joined with         No chain crosses a clock domain or a level, and
