@@ -560,7 +560,7 @@ Reset        Effect
 ``rst_n``    All core state returns to reset. Both subbands are empty, ``LAMBDA`` and
              ``P_INIT`` return to their reset values, every valid bit is 0, the skid
              buffer, observation queue and output FIFO are empty, operations in flight are
-             abandoned, the bank update counters are 0 and ``STATUS[0]`` is set. A weight
+             abandoned, the update counters are 0 and ``STATUS[0]`` is set. A weight
              packet under way ends without TLAST. The APB half of the crossing is cleared,
              and APB transfers complete at once with PSLVERR = 1 while the core is in
              reset as seen in ``pclk``. After release, both streams drop items up to and
