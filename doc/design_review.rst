@@ -28,7 +28,7 @@ DR-2  Contexts 4 (bank 0) and 5 (bank 1) both      Serious  ``ret_*`` carries th
       old weights.
 DR-3  Ascending subcarrier order issues the six    Serious  Bank-interleaved order is a stated     workload, ascending
       updates of one RB back to back to one bank,           condition on both neighbours, with the
-      about 114,000 cycles a symbol against                 cost of a reorder window (19 pairs,
+      about 107,000 cycles a symbol against                 cost of a reorder window (19 pairs,
       35,700.                                               6,764 bits) given.
 DR-4  With the skid buffer full, handshake to      Serious  A round-trip monitor for each bank,    workload, isolated
       issue varies by tens of cycles, so a round            read over APB. The fixed offsets A and
@@ -56,8 +56,8 @@ DR-9  The last x^H pi term waited for pi_7 and     Serious  The ``ret_out`` regi
       then the full multiplier pipeline, and a              point, the top adds no return          2 and rebuilt at 3,
       registered merge at the near bank added a             register, a real unit forms x^H pi row isolated
       cycle, so the round trip was 56 to 57                 by row and the reciprocal takes at
-      cycles.                                               most 5 cycles. ``ROUND_TRIP`` is 51 at
-                                                            ``CMULTS`` = 2 and 41 at 3.
+      cycles.                                               most 5 cycles. ``ROUND_TRIP`` is 50 at
+                                                            ``CMULTS`` = 2 and 42 at 3.
 DR-10 About 4,900 SRAM inputs need 50 to 60 ps of  Serious  Each SRAM is clocked about 50 ps ahead sic_bank and sic_weight
       hold at FF, which takes 10,000 to 25,000              of its drivers. The planned sizes      clock tree (hold
       hold buffers outside the cell count.                  include hold and clock-tree buffers.   buffers), placed cell

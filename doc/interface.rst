@@ -174,9 +174,9 @@ the previous one. The table below gives the cost.
 ================================================== ============== ==============
 Figure                                             CMULTS = 2     CMULTS = 3
 ================================================== ============== ==============
-Cycles for one RB (5 same-bank spacings + 17)      447            342
-Cycles for one symbol of 256 RBs                   114,432        87,552
-Against the 35,700 cycles of a symbol              3.2 times      2.5 times
+Cycles for one RB (5 same-bank spacings + 17)      417            347
+Cycles for one symbol of 256 RBs                   106,752        88,832
+Against the 35,700 cycles of a symbol              3.0 times      2.5 times
 ================================================== ============== ==============
 
 Accepting ascending order at full rate would need a reorder window that holds
@@ -198,9 +198,9 @@ credit full. The table below gives its offsets.
 Interval                                               CMULTS = 2         CMULTS = 3
 ====================================================== ================== ==============
 A: handshake H to issue T                              |offset_a|         |offset_a|
-``ROUND_TRIP``: issue to gain at the weight engine     51                 41
+``ROUND_TRIP``: issue to gain at the weight engine     50                 42
 B: gain to the first beat with ``m_wgt_tvalid`` = 1    |offset_b|         |offset_b|
-H to the first weight beat                             A + 51 + B         A + 41 + B
+H to the first weight beat                             A + 50 + B         A + 42 + B
 ====================================================== ================== ==============
 
 Under load the time from handshake to issue varies, so the round trip is read

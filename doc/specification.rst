@@ -305,10 +305,11 @@ free. The constants live in ``sic_pkg``, and the table below gives their values.
 ======================= =================================================== ========== ==========
 Constant                Meaning                                             CMULTS = 2 CMULTS = 3
 ======================= =================================================== ========== ==========
-``BANK_LAT``            bank start to its ``ret_out`` register               47         37
-``BANK_BUSY``           bank start to the earliest next start                86         65
-``READP_BUSY``          cycles that a READ_P keeps its bank busy             8          8
-``ROUND_TRIP``          ``BANK_LAT + 4``, issue to the gain input register   51         41
+``BANK_LAT``            bank start to its ``ret_out`` register               46         38
+``BANK_BUSY``           bank start to the earliest next start                80         66
+``READP_BUSY``          ``BANK_LAT + 1``, cycles a READ_P keeps its bank     47         39
+                        busy
+``ROUND_TRIP``          ``BANK_LAT + 4``, issue to the gain input register   50         42
 ``W_ERR_READ``          issue to the w read of the error pass                2          2
 ``W_UPD_READ``          gain register to the w read of the update pass       1          1
 ``W_WRITE``             gain register to the w write                         14         14
@@ -331,23 +332,25 @@ Near bank ``iss_out`` register, far bank           T + 2                     T +
 ``iss_in`` register (far bank start)
 w read of the error pass                           T + ``W_ERR_READ``        T + 2      T + 2
 Near bank start                                    T + 3                     T + 3      T + 3
-Far bank ``ret_out`` register                      T + 2 + ``BANK_LAT``      T + 49     T + 39
-Near bank ``ret_out`` register (either result)     T + 3 + ``BANK_LAT``      T + 50     T + 40
-Weight engine gain input register                  T + ``ROUND_TRIP``        T + 51     T + 41
-w read of the update pass                          T + RT + ``W_UPD_READ``   T + 52     T + 42
-w write                                            T + RT + ``W_WRITE``      T + 65     T + 55
-First weight beat offered on ``m_wgt``             T + RT + B                T + 51 + B T + 41 + B
-Bank write-back of P, before                       S + ``BANK_BUSY``         S + 86     S + 65
+Far bank ``ret_out`` register                      T + 2 + ``BANK_LAT``      T + 48     T + 40
+Near bank ``ret_out`` register (either result)     T + 3 + ``BANK_LAT``      T + 49     T + 41
+Weight engine gain input register                  T + ``ROUND_TRIP``        T + 50     T + 42
+w read of the update pass                          T + RT + ``W_UPD_READ``   T + 51     T + 43
+w write                                            T + RT + ``W_WRITE``      T + 64     T + 56
+First weight beat offered on ``m_wgt``             T + RT + B                T + 50 + B T + 42 + B
+Bank write-back of P                               S + ``BANK_BUSY`` - 1     S + 79     S + 65
 ================================================== ========================= ========== ==========
 
 RT stands for ``ROUND_TRIP``. The offset B from the gain to the first weight
 beat is given in the interface specification, section 4. Inside
-``BANK_LAT`` the engine reads all four SRAMs of the context in one cycle,
-unpacks the 36 entries into a 1024-bit P register, streams P through the
-``CMULTS`` complex multiply-accumulate units row by row, forms x^H pi row by
-row in a small real unit, adds lambda and takes the reciprocal in at most 5
-cycles. Each SRAM is accessed twice in an update (read and write-back), and its
-clock is gated in between.
+``BANK_LAT`` the engine reads all four SRAMs of the context in one cycle and
+unpacks the 36 entries into a 1024-bit P register. Each of the ``CMULTS``
+complex multiply-accumulate units forms pi for its own group of rows, and the
+x^H pi terms are summed as rows complete, so that only the last rows' terms
+follow the last product. Lambda is added and the reciprocal takes 5 cycles.
+The units then form the new triangle, which is written in one cycle. Each SRAM
+is accessed twice in an update (read and write-back), and its clock is gated
+in between.
 
 A READ_P reads the four SRAMs of the context in one cycle, or gives D I if it
 is fresh, and returns beats 0 to 3 in cycles T + RT to T + RT + 3, so that the
@@ -361,17 +364,17 @@ which the single-port weight SRAMs serve an earlier update.
 =================================================== ============================================ ========== ==========
 Rule                                                Value                                        CMULTS = 2 CMULTS = 3
 =================================================== ============================================ ========== ==========
-Same-bank spacing of two updates                    max(``BANK_BUSY``, RT + ``W_WRITE`` -        86         65
+Same-bank spacing of two updates                    max(``BANK_BUSY``, RT + ``W_WRITE`` -        80         66
                                                     ``W_ERR_READ`` + 1)
-Spacing after a READ_P to the same bank             ``READP_BUSY``, at least 17                  17         17
-Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         50         40
-Forbidden delta (w write)                           RT + ``W_WRITE`` - ``W_ERR_READ``            63         53
+Spacing after a READ_P to the same bank             ``READP_BUSY``                               47         39
+Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         49         41
+Forbidden delta (w write)                           RT + ``W_WRITE`` - ``W_ERR_READ``            62         54
 =================================================== ============================================ ========== ==========
 
 A bank is ready when the same-bank spacing has passed since its last update.
 In bank-interleaved order neither forbidden delta ever falls on an issue,
 because issues then lie at multiples of 17 cycles, or at the offsets 0, 17,
-34 and 51 in every 86 cycles.
+34 and 51 in every 80 cycles.
 
 Latency and throughput
 ======================
@@ -381,28 +384,31 @@ Round trip
 
 The round trip from issue to the gain at the weight engine is at most 56
 cycles, the same for every bank, and at most 64 because the error delay SRAM
-holds 64 slots. The table below is the budget for a far bank. The split inside
-``BANK_LAT`` is the engine's allocation and only its sum is visible.
+holds 64 slots. The table below is the budget for a far bank, with the steps
+of ``BANK_LAT`` as the engine schedules them. With ``CMULTS`` units, each unit
+holds SLOTS = ceil(8 / ``CMULTS``) rows (4 or 3), and a row takes 8 product
+cycles.
 
 =================================================== ========== ==========
 Step                                                CMULTS = 2 CMULTS = 3
 =================================================== ========== ==========
 Issue register to near bank ``iss_in`` register     1          1
 Near bank ``iss_out`` to far bank ``iss_in``        1          1
-SRAM read and P register load                       2          2
-P x, 64 complex products                            32         22
-Multiply-accumulate pipeline                        4          4
-Last x^H pi term, sum and lambda                    3          3
+SRAM read and unpack into the P register            2          2
+Products of the rows before each unit's last,       24         16
+8 x (SLOTS - 1)
+Last row through the unit pipeline to pi            11         11
+Last x^H pi terms, sum and lambda                   3          3
 Reciprocal                                          5          5
 Far bank ``ret_out`` register                       1          1
 Near bank ``ret_out`` register                      1          1
 Weight engine gain input register                   1          1
-Total (``ROUND_TRIP``)                              51         41
-Margin to 56 cycles                                 5          15
+Total (``ROUND_TRIP``)                              50         42
+Margin to 56 cycles                                 6          14
 =================================================== ========== ==========
 
 The six steps from the SRAM read to the far bank's ``ret_out`` register make
-up ``BANK_LAT`` (47 and 37). A near bank's start delay of two cycles replaces
+up ``BANK_LAT`` (46 and 38). A near bank's start delay of two cycles replaces
 the two cycles of forwarding, so its total is the same.
 
 Bank interval and symbol
@@ -418,19 +424,19 @@ beat) as in the interface specification, section 4.
 =================================================== ================== ==================
 Figure                                              CMULTS = 2         CMULTS = 3
 =================================================== ================== ==================
-Update interval of one bank (goal at most 90)       86                 68
-Last issue after the first                          32,989             26,095
-Last weight beat after the first regressor          33,043 + A + B     26,139 + A + B
+Update interval of one bank (goal at most 90)       80                 68
+Last issue after the first                          30,691             26,095
+Last weight beat after the first regressor          30,744 + A + B     26,140 + A + B
 handshake
-Margin to 35,700 cycles                             2,657 - A - B      9,561 - A - B
+Margin to 35,700 cycles                             4,956 - A - B      9,560 - A - B
 =================================================== ================== ==================
 
-At ``CMULTS`` = 2 the bank sets the interval (86 against the 68 of four issue
+At ``CMULTS`` = 2 the bank sets the interval (80 against the 68 of four issue
 slots), and at 3 the issue spacing of the weight engine sets it. The last issue
 is the 384th update of bank 3, at 3 x 17 + 383 x interval. The output credit
 does not slow this order as long as the first update's four beats are taken
 before the bank's next issue, which holds when RT + B + 5 is at most the
-interval (B at most 30 at ``CMULTS`` = 2 and at most 22 at 3).
+interval (B at most 25 at ``CMULTS`` = 2 and at most 21 at 3).
 
 The figures assume that every item lies in a subband and that neither source
 nor sink stalls. Ascending subcarrier order is handled correctly but slowly, as
