@@ -437,13 +437,10 @@ class SicModel:
             if reg_symbol == obs_symbol:
                 self.drop_reg = True
                 self.drop_obs = True
-            elif 1 <= (obs_symbol - reg_symbol) % 16 <= 7:
+            elif 1 <= (obs_symbol - reg_symbol) % 16 <= 8:
+                # At eight symbols apart the regressor stream counts as older.
                 self.drop_reg = True
-            elif 1 <= (reg_symbol - obs_symbol) % 16 <= 7:
-                self.drop_obs = True
             else:
-                # Symbols eight apart name no older stream; both are dropped.
-                self.drop_reg = True
                 self.drop_obs = True
 
     def context_of(self, tag):
