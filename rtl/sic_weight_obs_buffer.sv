@@ -1,0 +1,86 @@
+// ============================================================
+// sic_weight_obs_buffer.sv
+// Two-entry observation skid buffer
+// ============================================================
+
+module sic_weight_obs_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_raw_n,
+
+  input  logic        s_obs_tvalid,
+  output logic        s_obs_tready,
+  input  logic [63:0] s_obs_tdata,
+  input  logic [16:0] s_obs_tuser,
+  input  logic        s_obs_tlast,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  output logic [16:0] head_tag,
+  output logic        head_last
+);
+
+  logic        head_valid_q;
+  logic [63:0] head_data_q;
+  logic [16:0] head_tag_q;
+  logic        head_last_q;
+
+  logic        next_valid_q;
+  logic [63:0] next_data_q;
+  logic [16:0] next_tag_q;
+  logic        next_last_q;
+
+  logic        push;
+  logic        load_head;
+  logic        load_next;
+  logic        head_from_next;
+
+  // ------------------------------------------------------------
+  // Handshake
+  // ------------------------------------------------------------
+
+  // Ready is cut by the raw reset so no item is accepted while the core resets.
+  assign s_obs_tready = !(head_valid_q && next_valid_q) && rst_n && rst_raw_n;
+  assign push         = s_obs_tvalid && s_obs_tready;
+
+  // ------------------------------------------------------------
+  // Entry moves
+  // ------------------------------------------------------------
+
+  assign head_from_next = pop && next_valid_q;
+  assign load_head      = head_from_next || (push && (pop || !head_valid_q));
+  assign load_next      = push && head_valid_q && (next_valid_q == pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= load_head || (head_valid_q && !pop);
+      next_valid_q <= load_next || (next_valid_q && !pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_data_q <= head_from_next ? next_data_q : s_obs_tdata;
+      head_tag_q  <= head_from_next ? next_tag_q  : s_obs_tuser;
+      head_last_q <= head_from_next ? next_last_q : s_obs_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      next_data_q <= s_obs_tdata;
+      next_tag_q  <= s_obs_tuser;
+      next_last_q <= s_obs_tlast;
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_data  = head_data_q;
+  assign head_tag   = head_tag_q;
+  assign head_last  = head_last_q;
+
+endmodule
