@@ -16,11 +16,11 @@ package sic_pkg;
   // ------------------------------------------------------------
 
   // start of the operation to its ret_out register
-  parameter int BANK_LAT   = (CMULTS == 3) ? 37 : 47;
+  parameter int BANK_LAT   = (CMULTS == 3) ? 38 : 46;
   // start of one operation to the earliest start of the next
-  parameter int BANK_BUSY  = (CMULTS == 3) ? 65 : 86;
+  parameter int BANK_BUSY  = (CMULTS == 3) ? 66 : 80;
   // cycles a P readout keeps the bank busy
-  parameter int READP_BUSY = 8;
+  parameter int READP_BUSY = BANK_LAT + 1;
 
   parameter int ROUND_TRIP = BANK_LAT + 4;
 
