@@ -31,7 +31,7 @@ package sic_pkg;
   // w read for the error pass, after the issue cycle
   parameter int W_ERR_READ     = 2;
   // w read and write for the update pass, after the gain register cycle
-  parameter int W_UPD_READ     = 1;
+  parameter int W_UPD_READ     = 8;
   parameter int W_WRITE        = 14;
   parameter int OUT_FIFO_BEATS = 16;
 

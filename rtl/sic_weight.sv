@@ -101,10 +101,13 @@ module sic_weight
     end
   end
 
+  // Held until the next operation, since the read sequence runs to T+15.
   always_ff @(posedge clk) begin
-    issue_op_q      <= wiss_op;
-    issue_context_q <= wiss_ctx;
-    issue_fresh_q   <= wiss_fresh;
+    if (wiss_valid) begin
+      issue_op_q      <= wiss_op;
+      issue_context_q <= wiss_ctx;
+      issue_fresh_q   <= wiss_fresh;
+    end
   end
 
   sic_clock_gate u_regressor_gate (
@@ -155,34 +158,46 @@ module sic_weight
   end
 
   // ------------------------------------------------------------
-  // Issue read pipeline, T+2 and T+3
+  // Issue read sequence, T+1 to T+15
   // ------------------------------------------------------------
 
-  logic read_update_q;
-  logic read_weight_q;
-  logic read_fresh_q;
-  logic capture_update_q;
-  logic capture_weight_q;
-  logic capture_fresh_q;
+  // Quarter q is requested at step 4q, so it is read at T+2+4q and taken at
+  // step 4q+2 (T+3+4q). Every pass visits the quarters 4 cycles apart, which
+  // keeps the offsets between passes equal on every quarter.
+  logic       sequence_active_q;
+  logic [3:0] sequence_step_q;
+  logic       sequence_weight_q;
+  logic       sequence_start;
+  logic       sequence_read;
+  logic [1:0] sequence_read_quarter;
+  logic       sequence_capture;
+  logic [1:0] sequence_quarter;
+
+  assign sequence_start = issue_update || issue_read_w;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      read_update_q    <= 1'b0;
-      read_weight_q    <= 1'b0;
-      capture_update_q <= 1'b0;
-      capture_weight_q <= 1'b0;
-    end else begin
-      read_update_q    <= issue_update;
-      read_weight_q    <= issue_read_w;
-      capture_update_q <= read_update_q;
-      capture_weight_q <= read_weight_q;
+      sequence_active_q <= 1'b0;
+    end else if (sequence_start) begin
+      sequence_active_q <= 1'b1;
+    end else if (sequence_step_q == 4'd14) begin
+      sequence_active_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_fresh_q    <= issue_fresh_q;
-    capture_fresh_q <= read_fresh_q;
+    if (sequence_start) begin
+      sequence_step_q   <= 4'd1;
+      sequence_weight_q <= issue_read_w;
+    end else if (sequence_active_q) begin
+      sequence_step_q <= sequence_step_q + 4'd1;
+    end
   end
+
+  assign sequence_read         = sequence_start || (sequence_active_q && (sequence_step_q[1:0] == 2'd0));
+  assign sequence_read_quarter = sequence_start ? 2'd0 : sequence_step_q[3:2];
+  assign sequence_capture      = sequence_active_q && (sequence_step_q[1:0] == 2'd2);
+  assign sequence_quarter      = sequence_step_q[3:2];
 
   // ------------------------------------------------------------
   // Gain input register
@@ -238,51 +253,67 @@ module sic_weight
   end
 
   // ------------------------------------------------------------
-  // Weight SRAM port
+  // Weight SRAM ports
   // ------------------------------------------------------------
 
-  // Error read at T+W_ERR_READ, update read at G+W_UPD_READ and write at
-  // G+W_WRITE (G = T+ROUND_TRIP). The issue stage keeps them apart. Should
+  // Quarter 0 sees the error read at T+W_ERR_READ, the update read at
+  // G+W_UPD_READ and the write at G+W_WRITE (G = T+ROUND_TRIP), and quarter q
+  // each of them 4q cycles later. The issue stage keeps them apart. Should
   // they meet, the write wins over the update read, and both over the error read.
-  logic         write_request;
-  logic [7:0]   update_context;
-  logic         port_enable_q;
-  logic         port_write_q;
-  logic [7:0]   port_address_q;
+  logic         update_read;
+  logic [1:0]   update_read_quarter;
+  logic [7:0]   update_read_context;
+  logic         update_write;
+  logic [1:0]   update_write_quarter;
+  logic [7:0]   update_write_context;
   logic [511:0] weight_read;
-  logic [511:0] weight_update;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      port_enable_q <= 1'b0;
-      port_write_q  <= 1'b0;
-    end else begin
-      port_enable_q <= write_request || gain_start || issue_update || issue_read_w;
-      port_write_q  <= write_request;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_request) begin
-      port_address_q <= update_context;
-    end else if (gain_start) begin
-      port_address_q <= return_context_q;
-    end else if (issue_update || issue_read_w) begin
-      port_address_q <= issue_context_q;
-    end
-  end
+  logic [127:0] weight_update;
+  logic [127:0] sequence_data;
 
   for (genvar q = 0; q < 4; q++) begin : g_weight_sram
+    logic       enable_q;
+    logic       write_q;
+    logic [7:0] address_q;
+    logic       write_hit;
+    logic       read_hit;
+    logic       sequence_hit;
+
+    assign write_hit    = update_write && (update_write_quarter == 2'(q));
+    assign read_hit     = update_read && (update_read_quarter == 2'(q));
+    assign sequence_hit = sequence_read && (sequence_read_quarter == 2'(q));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n_q) begin
+        enable_q <= 1'b0;
+        write_q  <= 1'b0;
+      end else begin
+        enable_q <= write_hit || read_hit || sequence_hit;
+        write_q  <= write_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_hit) begin
+        address_q <= update_write_context;
+      end else if (read_hit) begin
+        address_q <= update_read_context;
+      end else if (sequence_hit) begin
+        address_q <= issue_context_q;
+      end
+    end
+
     sic_sram_256x128 u_sram (
       .clk        (clk),
       .test_en    (test_en),
-      .enable     (port_enable_q),
-      .write      (port_write_q),
-      .address    (port_address_q),
-      .write_data (weight_update[q*128 +: 128]),
+      .enable     (enable_q),
+      .write      (write_q),
+      .address    (address_q),
+      .write_data (weight_update),
       .read_data  (weight_read[q*128 +: 128])
     );
   end
+
+  assign sequence_data = weight_read[sequence_quarter*128 +: 128];
 
   // ------------------------------------------------------------
   // Error delay line
@@ -323,9 +354,10 @@ module sic_weight
     .clk         (clk),
     .rst_n       (reset_n_q),
     .test_en     (test_en),
-    .start       (capture_update_q),
-    .fresh       (capture_fresh_q),
-    .weights     (weight_read),
+    .capture         (sequence_capture && !sequence_weight_q),
+    .capture_quarter (sequence_quarter),
+    .fresh           (issue_fresh_q),
+    .weights         (sequence_data),
     .regressor   (regressor_q),
     .observation (observation_q),
     .error_valid (error_valid),
@@ -339,20 +371,24 @@ module sic_weight
   logic push;
 
   sic_weight_update u_update (
-    .clk           (clk),
-    .rst_n         (reset_n_q),
-    .test_en       (test_en),
-    .start         (gain_start),
-    .fresh         (return_fresh_q),
-    .gain_context  (return_context_q),
-    .gain          (return_data_q[255:0]),
-    .reciprocal    (return_data_q[287:256]),
-    .error         (error_delayed),
-    .weights       (weight_read),
-    .write_request (write_request),
-    .push          (push),
-    .update_context (update_context),
-    .update        (weight_update)
+    .clk             (clk),
+    .rst_n           (reset_n_q),
+    .test_en         (test_en),
+    .start           (gain_start),
+    .fresh           (return_fresh_q),
+    .gain_context    (return_context_q),
+    .gain            (return_data_q[255:0]),
+    .reciprocal      (return_data_q[287:256]),
+    .error           (error_delayed),
+    .weights         (weight_read),
+    .read_request    (update_read),
+    .read_quarter    (update_read_quarter),
+    .read_context    (update_read_context),
+    .write_request   (update_write),
+    .write_quarter   (update_write_quarter),
+    .write_context   (update_write_context),
+    .push            (push),
+    .update          (weight_update)
   );
 
   // ------------------------------------------------------------
@@ -365,8 +401,8 @@ module sic_weight
     .rst_raw_n    (rst_raw_n),
     .test_en      (test_en),
     .push         (push),
-    .push_weights (weight_update),
-    .push_context (update_context),
+    .push_beat    (weight_update),
+    .push_context (return_context_q),
     .m_wgt_tvalid (m_wgt_tvalid),
     .m_wgt_tready (m_wgt_tready),
     .m_wgt_tdata  (m_wgt_tdata),
@@ -383,9 +419,10 @@ module sic_weight
     .clk            (clk),
     .rst_n          (reset_n_q),
     .test_en        (test_en),
-    .weight_capture (capture_weight_q),
-    .weight_fresh   (capture_fresh_q),
-    .weights        (weight_read),
+    .weight_capture (sequence_capture && sequence_weight_q),
+    .weight_quarter (sequence_quarter),
+    .weight_fresh   (issue_fresh_q),
+    .weights        (sequence_data),
     .beat_valid     (matrix_beat),
     .beat           (return_beat_q),
     .beat_data      (return_data_q[255:0]),

@@ -8,9 +8,10 @@ module sic_weight_error (
   input  logic         rst_n,
   input  logic         test_en,
 
-  input  logic         start,
+  input  logic         capture,
+  input  logic [1:0]   capture_quarter,
   input  logic         fresh,
-  input  logic [511:0] weights,
+  input  logic [127:0] weights,
   input  logic [255:0] regressor,
   input  logic [63:0]  observation,
 
@@ -29,25 +30,39 @@ module sic_weight_error (
   endfunction
 
   // ------------------------------------------------------------
-  // Weight capture
+  // Weight capture, one quarter every 4 cycles
   // ------------------------------------------------------------
 
+  logic         start;
   logic         capture_clk;
-  logic [511:0] weight_q;
+  logic         start_clk;
+  logic [127:0] weight_q;
   logic [63:0]  late_regressor_q;
   logic         fresh_q;
 
+  assign start = capture && (capture_quarter == 2'd0);
+
   sic_clock_gate u_capture_gate (
     .clk     (clk),
-    .en      (start),
+    .en      (capture),
     .test_en (test_en),
     .gclk    (capture_clk)
   );
 
+  always_ff @(posedge capture_clk) begin
+    weight_q <= weights;
+  end
+
+  sic_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (start),
+    .test_en (test_en),
+    .gclk    (start_clk)
+  );
+
   // Regressor taps 6 and 7 are kept apart, because an UPDATE issued 17 cycles
   // later reloads the regressor before chain 1 has used them.
-  always_ff @(posedge capture_clk) begin
-    weight_q         <= weights;
+  always_ff @(posedge start_clk) begin
     late_regressor_q <= regressor[255:192];
     fresh_q          <= fresh;
   end
@@ -88,7 +103,7 @@ module sic_weight_error (
   logic        operand_valid_q;
   logic [3:0]  operand_tap_q;
 
-  assign weight_tap    = weight_q[tap_q*32 +: 32];
+  assign weight_tap    = weight_q[tap_q[1:0]*32 +: 32];
   assign regressor_tap = (tap_q[3:1] == 3'b111) ? late_regressor_q[tap_q[0]*32 +: 32]
                                                 : regressor[tap_q[2:0]*32 +: 32];
 
@@ -146,8 +161,8 @@ module sic_weight_error (
   // The accumulator starts at d * 2^13 + 4095 and subtracts each term, so that
   // its bits [35:13] are d - ((sum + 2^12) >>> 13) with no final adder.
   logic [31:0]        chain_observation;
-  logic signed [35:0] start_real;
-  logic signed [35:0] start_imag;
+  logic signed [35:0] initial_real;
+  logic signed [35:0] initial_imag;
   logic signed [35:0] base_real;
   logic signed [35:0] base_imag;
   logic signed [35:0] accumulate_real_q;
@@ -157,11 +172,11 @@ module sic_weight_error (
   logic               chain_first;
 
   assign chain_observation = observation[combine_tap_q[3]*32 +: 32];
-  assign start_real        = {{7{chain_observation[15]}}, chain_observation[15:0], 13'h0fff};
-  assign start_imag        = {{7{chain_observation[31]}}, chain_observation[31:16], 13'h0fff};
+  assign initial_real        = {{7{chain_observation[15]}}, chain_observation[15:0], 13'h0fff};
+  assign initial_imag        = {{7{chain_observation[31]}}, chain_observation[31:16], 13'h0fff};
   assign chain_first       = (combine_tap_q[2:0] == 3'd0);
-  assign base_real         = chain_first ? start_real : accumulate_real_q;
-  assign base_imag         = chain_first ? start_imag : accumulate_imag_q;
+  assign base_real         = chain_first ? initial_real : accumulate_real_q;
+  assign base_imag         = chain_first ? initial_imag : accumulate_imag_q;
 
   always_ff @(posedge clk) begin
     if (combine_valid_q) begin

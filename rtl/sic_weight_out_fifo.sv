@@ -10,7 +10,7 @@ module sic_weight_out_fifo (
   input  logic         test_en,
 
   input  logic         push,
-  input  logic [511:0] push_weights,
+  input  logic [127:0] push_beat,
   input  logic [7:0]   push_context,
 
   output logic         m_wgt_tvalid,
@@ -22,40 +22,47 @@ module sic_weight_out_fifo (
 );
 
   // ------------------------------------------------------------
-  // Update slots, four beats each
+  // Beat entries
   // ------------------------------------------------------------
 
-  // Four slots hold the 16 beats of OUT_FIFO_BEATS. The slot pointers carry
-  // one wrap bit above the slot index.
-  logic [511:0] slot_weights [4];
-  logic [7:0]   slot_context [4];
-  logic [3:0]   slot_clk;
-  logic [2:0]   write_slot_q;
-  logic [2:0]   read_slot_q;
-  logic [1:0]   read_beat_q;
+  // Beats arrive in packet order, so an entry's beat number is its index
+  // modulo 4 and the context is kept once for each group of four. The
+  // pointers carry one wrap bit above the entry index.
+  logic [127:0] entry_beat [16];
+  logic [7:0]   group_context [4];
+  logic [15:0]  entry_clk;
+  logic [4:0]   write_entry_q;
+  logic [4:0]   read_entry_q;
   logic         empty;
 
-  for (genvar s = 0; s < 4; s++) begin : g_slot
-    logic [511:0] weights_q;
-    logic [7:0]   context_q;
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic [127:0] beat_q;
 
-    sic_clock_gate u_slot_gate (
+    sic_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      (push && (write_slot_q[1:0] == 2'(s))),
+      .en      (push && (write_entry_q[3:0] == 4'(e))),
       .test_en (test_en),
-      .gclk    (slot_clk[s])
+      .gclk    (entry_clk[e])
     );
 
-    always_ff @(posedge slot_clk[s]) begin
-      weights_q <= push_weights;
-      context_q <= push_context;
+    always_ff @(posedge entry_clk[e]) begin
+      beat_q <= push_beat;
     end
 
-    assign slot_weights[s] = weights_q;
-    assign slot_context[s] = context_q;
+    assign entry_beat[e] = beat_q;
+
+    if (e % 4 == 0) begin : g_context
+      logic [7:0] context_q;
+
+      always_ff @(posedge entry_clk[e]) begin
+        context_q <= push_context;
+      end
+
+      assign group_context[e/4] = context_q;
+    end
   end
 
-  assign empty = (write_slot_q == read_slot_q);
+  assign empty = (write_entry_q == read_entry_q);
 
   // ------------------------------------------------------------
   // Output register
@@ -75,20 +82,16 @@ module sic_weight_out_fifo (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot_q <= '0;
-      read_slot_q  <= '0;
-      read_beat_q  <= 2'd0;
+      write_entry_q <= 5'd0;
+      read_entry_q  <= 5'd0;
       out_valid_q  <= 1'b0;
       beat_taken   <= 1'b0;
     end else begin
       if (push) begin
-        write_slot_q <= write_slot_q + 1'b1;
+        write_entry_q <= write_entry_q + 5'd1;
       end
       if (load_out) begin
-        read_beat_q <= read_beat_q + 2'd1;
-      end
-      if (load_out && (read_beat_q == 2'd3)) begin
-        read_slot_q <= read_slot_q + 1'b1;
+        read_entry_q <= read_entry_q + 5'd1;
       end
       out_valid_q <= load_out || (out_valid_q && !taken);
       beat_taken  <= taken;
@@ -97,9 +100,9 @@ module sic_weight_out_fifo (
 
   always_ff @(posedge clk) begin
     if (load_out) begin
-      out_data_q <= slot_weights[read_slot_q[1:0]][read_beat_q*128 +: 128];
-      out_user_q <= {slot_context[read_slot_q[1:0]], read_beat_q};
-      out_last_q <= (read_beat_q == 2'd3);
+      out_data_q <= entry_beat[read_entry_q[3:0]];
+      out_user_q <= {group_context[read_entry_q[3:2]], read_entry_q[1:0]};
+      out_last_q <= (read_entry_q[1:0] == 2'd3);
     end
   end
 

@@ -9,8 +9,9 @@ module sic_weight_snapshot (
   input  logic         test_en,
 
   input  logic         weight_capture,
+  input  logic [1:0]   weight_quarter,
   input  logic         weight_fresh,
-  input  logic [511:0] weights,
+  input  logic [127:0] weights,
 
   input  logic         beat_valid,
   input  logic [1:0]   beat,
@@ -22,36 +23,42 @@ module sic_weight_snapshot (
 );
 
   // ------------------------------------------------------------
-  // Quarters of 8 words
+  // Halves of 4 words
   // ------------------------------------------------------------
 
-  logic [255:0] quarter [4];
-  logic [3:0]   quarter_clk;
-  logic [3:0]   quarter_load;
+  // A P beat fills two halves at once, a w quarter one half.
+  logic [127:0] half [8];
+  logic [7:0]   half_clk;
+  logic [7:0]   half_load;
 
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [255:0] words_q;
+  for (genvar h = 0; h < 8; h++) begin : g_half
+    logic [127:0] words_q;
 
-    assign quarter_load[q] = (beat_valid && (beat == 2'(q))) || (weight_capture && (q < 2));
+    if (h < 4) begin : g_weight
+      assign half_load[h] = (beat_valid && (beat == 2'(h / 2)))
+                         || (weight_capture && (weight_quarter == 2'(h)));
+    end else begin : g_matrix
+      assign half_load[h] = beat_valid && (beat == 2'(h / 2));
+    end
 
-    sic_clock_gate u_quarter_gate (
+    sic_clock_gate u_half_gate (
       .clk     (clk),
-      .en      (quarter_load[q]),
+      .en      (half_load[h]),
       .test_en (test_en),
-      .gclk    (quarter_clk[q])
+      .gclk    (half_clk[h])
     );
 
-    if (q < 2) begin : g_weight
-      always_ff @(posedge quarter_clk[q]) begin
-        words_q <= weight_capture ? weights[q*256 +: 256] : beat_data;
+    if (h < 4) begin : g_weight_data
+      always_ff @(posedge half_clk[h]) begin
+        words_q <= weight_capture ? weights : beat_data[(h%2)*128 +: 128];
       end
-    end else begin : g_matrix
-      always_ff @(posedge quarter_clk[q]) begin
-        words_q <= beat_data;
+    end else begin : g_matrix_data
+      always_ff @(posedge half_clk[h]) begin
+        words_q <= beat_data[(h%2)*128 +: 128];
       end
     end
 
-    assign quarter[q] = words_q;
+    assign half[h] = words_q;
   end
 
   // ------------------------------------------------------------
@@ -69,13 +76,13 @@ module sic_weight_snapshot (
       weight_zero_q <= 1'b1;
       done          <= 1'b0;
     end else begin
-      if (weight_capture) begin
+      if (weight_capture && (weight_quarter == 2'd0)) begin
         weight_kind_q <= 1'b1;
         weight_zero_q <= weight_fresh;
       end else if (beat_valid) begin
         weight_kind_q <= 1'b0;
       end
-      done <= weight_capture || (beat_valid && (beat == 2'd3));
+      done <= (weight_capture && (weight_quarter == 2'd3)) || (beat_valid && (beat == 2'd3));
     end
   end
 
@@ -85,7 +92,7 @@ module sic_weight_snapshot (
 
   logic [31:0] word;
 
-  assign word = quarter[address[4:3]][address[2:0]*32 +: 32];
+  assign word = half[address[4:2]][address[1:0]*32 +: 32];
   assign data = (weight_kind_q && (weight_zero_q || address[4])) ? 32'd0 : word;
 
 endmodule

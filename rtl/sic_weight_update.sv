@@ -16,10 +16,14 @@ module sic_weight_update (
   input  logic [63:0]  error,
   input  logic [511:0] weights,
 
+  output logic         read_request,
+  output logic [1:0]   read_quarter,
+  output logic [7:0]   read_context,
   output logic         write_request,
+  output logic [1:0]   write_quarter,
+  output logic [7:0]   write_context,
   output logic         push,
-  output logic [7:0]   update_context,
-  output logic [511:0] update
+  output logic [127:0] update
 );
 
   function automatic logic [15:0] saturate16(input logic signed [22:0] value);
@@ -33,155 +37,255 @@ module sic_weight_update (
   endfunction
 
   // ------------------------------------------------------------
-  // Step counter, step s is cycle G+s
+  // Scale sequence, G+1 to G+8
   // ------------------------------------------------------------
 
-  logic       step_active_q;
-  logic [3:0] step_q;
-  logic       load_scale;
-  logic       load_old;
-  logic       load_update;
-  logic       shift_in;
-  logic [2:0] gain_tap;
-  logic [2:0] shift_tap;
+  // One 17x16 multiplier takes the high and then the low half of R for
+  // e0 real, e0 imaginary, e1 real and e1 imaginary in turn. The imaginary
+  // part uses the negated halves, since conj(e) negates it.
+  logic       scale_active_q;
+  logic [2:0] scale_step_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_active_q <= 1'b0;
+      scale_active_q <= 1'b0;
     end else if (start) begin
-      step_active_q <= 1'b1;
-    end else if (step_q == 4'd14) begin
-      step_active_q <= 1'b0;
+      scale_active_q <= 1'b1;
+    end else if (scale_step_q == 3'd7) begin
+      scale_active_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      step_q <= 4'd1;
-    end else if (step_active_q) begin
-      step_q <= step_q + 4'd1;
+      scale_step_q <= 3'd0;
+    end else if (scale_active_q) begin
+      scale_step_q <= scale_step_q + 3'd1;
     end
   end
 
-  assign load_scale    = step_active_q && (step_q == 4'd1);
-  assign load_old      = step_active_q && (step_q == 4'd2);
-  assign load_update   = step_active_q && (step_q == 4'd3);
-  assign shift_in      = step_active_q && (step_q >= 4'd6) && (step_q <= 4'd13);
-  assign write_request = step_active_q && (step_q == 4'd13);
-  assign push          = step_active_q && (step_q == 4'd14);
-  assign gain_tap      = 3'(step_q - 4'd3);
-  assign shift_tap     = 3'(step_q - 4'd6);
+  logic signed [16:0] half;
+  logic signed [16:0] scale_operand_q;
+  logic signed [15:0] error_operand_q;
+  logic               scale_operand_valid_q;
+  logic [2:0]         scale_operand_step_q;
+  logic signed [32:0] scale_product_q;
+  logic signed [32:0] scale_high_q;
+  logic               scale_product_valid_q;
+  logic [2:0]         scale_product_step_q;
 
-  // The pass ends at G+14, before the next gain can reload the gain register.
-  assign update_context = gain_context;
+  assign half = scale_step_q[0] ? {1'b0, reciprocal[15:0]} : {1'b0, reciprocal[31:16]};
+
+  always_ff @(posedge clk) begin
+    if (scale_active_q) begin
+      scale_operand_q <= scale_step_q[1] ? -half : half;
+      error_operand_q <= error[scale_step_q[2:1]*16 +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_product_q      <= scale_operand_q * error_operand_q;
+    scale_high_q         <= scale_product_q;
+    scale_operand_step_q <= scale_step_q;
+    scale_product_step_q <= scale_operand_step_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_operand_valid_q <= 1'b0;
+      scale_product_valid_q <= 1'b0;
+    end else begin
+      scale_operand_valid_q <= scale_active_q;
+      scale_product_valid_q <= scale_operand_valid_q;
+    end
+  end
 
   // ------------------------------------------------------------
-  // Operands
+  // U_j = (R * conj(e_j)) >>> 24
   // ------------------------------------------------------------
 
-  // Multiplier 4j+n serves chain j. In step 1 they form R * conj(e_j) from
-  // the two halves of R; from step 3 they form pi_i * U_j.
-  logic signed [16:0] scale_high;
-  logic signed [16:0] scale_low;
-  logic signed [16:0] scale_high_negated;
-  logic signed [16:0] scale_low_negated;
-  logic signed [23:0] operand_a_q [8];
-  logic signed [15:0] operand_b_q [8];
-  logic signed [23:0] update_scale [4];
+  // (R * e) >>> 24 is (high + (low >>> 16)) >>> 8. The result always fits
+  // 24 bits, so the clamp to 24 bits never acts and is left out.
+  logic [33:0]        scale_sum;
+  logic signed [23:0] scale;
+  logic               scale_done;
+  logic signed [23:0] chain_real_q [2];
+  logic signed [23:0] chain_imag_q [2];
+
+  assign scale_sum  = 34'(scale_high_q) + 34'(scale_product_q >>> 16);
+  assign scale      = scale_sum[31:8];
+  assign scale_done = scale_product_valid_q && scale_product_step_q[0];
+
+  always_ff @(posedge clk) begin
+    if (scale_done && !scale_product_step_q[1]) begin
+      chain_real_q[scale_product_step_q[2]] <= scale;
+    end
+    if (scale_done && scale_product_step_q[1]) begin
+      chain_imag_q[scale_product_step_q[2]] <= scale;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Tap sequence, G+7 to G+22
+  // ------------------------------------------------------------
+
+  // Chain 0 taps 0-7 then chain 1 taps 0-7, one complex product a cycle.
+  logic       tap_active_q;
+  logic [3:0] tap_q;
+  logic       tap_start;
+
+  assign tap_start = scale_product_valid_q && (scale_product_step_q == 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_active_q <= 1'b0;
+    end else if (tap_start) begin
+      tap_active_q <= 1'b1;
+    end else if (tap_q == 4'd15) begin
+      tap_active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_start) begin
+      tap_q <= 4'd0;
+    end else if (tap_active_q) begin
+      tap_q <= tap_q + 4'd1;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Tail copy of the gain register
+  // ------------------------------------------------------------
+
+  // The pass runs to G+26, but the next gain may reload the gain register at
+  // G+17. What the pass reads from then on (pi taps 2-7 for chain 1 and the
+  // fresh flag) is copied at G+16 and read from the copy.
+  logic         tail_load;
+  logic         tail_clk;
+  logic [191:0] tail_gain_q;
+  logic         tail_fresh_q;
+
+  assign tail_load = tap_active_q && (tap_q == 4'd9);
+
+  sic_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (tail_load),
+    .test_en (test_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_gain_q  <= gain[255:64];
+    tail_fresh_q <= fresh;
+  end
+
+  // ------------------------------------------------------------
+  // Operands of pi_i * U_j
+  // ------------------------------------------------------------
+
   logic [31:0]        gain_value;
+  logic signed [23:0] current_real_q;
+  logic signed [23:0] current_imag_q;
+  logic signed [15:0] gain_real_q;
+  logic signed [15:0] gain_imag_q;
+  logic               operand_valid_q;
+  logic [3:0]         operand_tap_q;
 
-  assign scale_high         = {1'b0, reciprocal[31:16]};
-  assign scale_low          = {1'b0, reciprocal[15:0]};
-  assign scale_high_negated = -scale_high;
-  assign scale_low_negated  = -scale_low;
-  assign gain_value         = gain[gain_tap*32 +: 32];
+  assign gain_value = (tap_q >= 4'd10) ? tail_gain_q[(tap_q[2:0]-3'd2)*32 +: 32]
+                                       : gain[tap_q[2:0]*32 +: 32];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (load_scale) begin
-        operand_a_q[4*j+0] <= 24'(scale_high);
-        operand_a_q[4*j+1] <= 24'(scale_low);
-        operand_a_q[4*j+2] <= 24'(scale_high_negated);
-        operand_a_q[4*j+3] <= 24'(scale_low_negated);
-      end else if (load_update) begin
-        operand_a_q[4*j+0] <= update_scale[2*j+0];
-        operand_a_q[4*j+1] <= update_scale[2*j+1];
-        operand_a_q[4*j+2] <= update_scale[2*j+1];
-        operand_a_q[4*j+3] <= update_scale[2*j+0];
-      end
+    if (tap_active_q && (tap_q[2:0] == 3'd0)) begin
+      current_real_q <= chain_real_q[tap_q[3]];
+      current_imag_q <= chain_imag_q[tap_q[3]];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (load_scale) begin
-        operand_b_q[4*j+0] <= error[32*j+0  +: 16];
-        operand_b_q[4*j+1] <= error[32*j+0  +: 16];
-        operand_b_q[4*j+2] <= error[32*j+16 +: 16];
-        operand_b_q[4*j+3] <= error[32*j+16 +: 16];
-      end else begin
-        operand_b_q[4*j+0] <= gain_value[15:0];
-        operand_b_q[4*j+1] <= gain_value[31:16];
-        operand_b_q[4*j+2] <= gain_value[15:0];
-        operand_b_q[4*j+3] <= gain_value[31:16];
-      end
+    if (tap_active_q) begin
+      gain_real_q <= gain_value[15:0];
+      gain_imag_q <= gain_value[31:16];
     end
+    operand_tap_q <= tap_q;
   end
 
   // ------------------------------------------------------------
-  // Products
+  // Products and complex combine
   // ------------------------------------------------------------
 
-  logic signed [39:0] product_q [8];
+  logic signed [39:0] product_q [4];
+  logic               product_valid_q;
+  logic [3:0]         product_tap_q;
+  logic signed [40:0] combine_real_q;
+  logic signed [40:0] combine_imag_q;
+  logic               combine_valid_q;
+  logic [3:0]         combine_tap_q;
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
-      product_q[m] <= operand_a_q[m] * operand_b_q[m];
-    end
+    product_q[0]  <= current_real_q * gain_real_q;
+    product_q[1]  <= current_imag_q * gain_imag_q;
+    product_q[2]  <= current_imag_q * gain_real_q;
+    product_q[3]  <= current_real_q * gain_imag_q;
+    product_tap_q <= operand_tap_q;
   end
-
-  // ------------------------------------------------------------
-  // Scaled error U_j
-  // ------------------------------------------------------------
-
-  // (R * e) >>> 24 is (high product + (low product >>> 16)) >>> 8, and the
-  // result always fits 24 bits, so the clamp to 24 bits is never active.
-  logic [33:0] scale_sum [4];
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      scale_sum[n]    = product_q[2*n][33:0] + 34'(product_q[2*n+1] >>> 16);
-      update_scale[n] = scale_sum[n][31:8];
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Complex combine of pi_i * U_j
-  // ------------------------------------------------------------
-
-  logic signed [40:0] combine_real_q [2];
-  logic signed [40:0] combine_imag_q [2];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      combine_real_q[j] <= product_q[4*j+0] - product_q[4*j+1];
-      combine_imag_q[j] <= product_q[4*j+2] + product_q[4*j+3];
+    combine_real_q <= product_q[0] - product_q[1];
+    combine_imag_q <= product_q[2] + product_q[3];
+    combine_tap_q  <= product_tap_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+      combine_valid_q <= 1'b0;
+    end else begin
+      operand_valid_q <= tap_active_q;
+      product_valid_q <= operand_valid_q;
+      combine_valid_q <= product_valid_q;
     end
+  end
+
+  // ------------------------------------------------------------
+  // Old quarter, read 4 cycles apart
+  // ------------------------------------------------------------
+
+  // Quarter q is read at G+8+4q and taken at G+9+4q, one cycle before
+  // its first tap reaches the add.
+  logic         old_load;
+  logic         old_clk;
+  logic [127:0] old_q;
+
+  assign read_request = tap_active_q && (tap_q[1:0] == 2'd0);
+  assign old_load     = product_valid_q && (product_tap_q[1:0] == 2'd0);
+
+  sic_clock_gate u_old_gate (
+    .clk     (clk),
+    .en      (old_load),
+    .test_en (test_en),
+    .gclk    (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    old_q <= weights[product_tap_q[3:2]*128 +: 128];
   end
 
   // ------------------------------------------------------------
   // Dither from the update counter
   // ------------------------------------------------------------
 
-  // The counter advances at the push, so it holds n for the whole pass.
+  // The counter advances after the last beat, so it holds n for the whole pass.
   logic [15:0] update_count_q;
   logic [15:0] count_reversed;
   logic [15:0] dither_step [32];
+  logic        last_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_count_q <= 16'd0;
-    end else if (push) begin
+    end else if (last_beat) begin
       update_count_q <= update_count_q + 16'd1;
     end
   end
@@ -201,58 +305,82 @@ module sic_weight_update (
 
   // The old tap sits above the 16-bit dither at bit 3, which folds the
   // rounding and the add into one adder.
-  logic [31:0]        old_tap [2];
-  logic [31:0]        new_tap [2];
-  logic [15:0]        dither_real [2];
-  logic [15:0]        dither_imag [2];
-  logic signed [41:0] base_real [2];
-  logic signed [41:0] base_imag [2];
-  logic signed [41:0] sum_real [2];
-  logic signed [41:0] sum_imag [2];
-  logic [511:0]       assembly_q;
+  logic               pass_fresh;
+  logic [31:0]        old_tap;
+  logic [31:0]        new_tap;
+  logic [15:0]        dither_real;
+  logic [15:0]        dither_imag;
+  logic signed [41:0] base_real;
+  logic signed [41:0] base_imag;
+  logic signed [41:0] sum_real;
+  logic signed [41:0] sum_imag;
 
-  assign old_tap[0] = fresh ? 32'd0 : assembly_q[31:0];
-  assign old_tap[1] = fresh ? 32'd0 : assembly_q[287:256];
-
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      dither_real[j]    = count_reversed ^ dither_step[{1'(j), shift_tap, 1'b0}];
-      dither_imag[j]    = count_reversed ^ dither_step[{1'(j), shift_tap, 1'b1}];
-      base_real[j]      = {{7{old_tap[j][15]}}, old_tap[j][15:0], dither_real[j], 3'b000};
-      base_imag[j]      = {{7{old_tap[j][31]}}, old_tap[j][31:16], dither_imag[j], 3'b000};
-      sum_real[j]       = base_real[j] + combine_real_q[j];
-      sum_imag[j]       = base_imag[j] + combine_imag_q[j];
-      new_tap[j][15:0]  = saturate16(sum_real[j][41:19]);
-      new_tap[j][31:16] = saturate16(sum_imag[j][41:19]);
-    end
-  end
+  assign pass_fresh     = (combine_tap_q >= 4'd7) ? tail_fresh_q : fresh;
+  assign old_tap        = pass_fresh ? 32'd0 : old_q[combine_tap_q[1:0]*32 +: 32];
+  assign dither_real    = count_reversed ^ dither_step[{combine_tap_q, 1'b0}];
+  assign dither_imag    = count_reversed ^ dither_step[{combine_tap_q, 1'b1}];
+  assign base_real      = {{7{old_tap[15]}}, old_tap[15:0], dither_real, 3'b000};
+  assign base_imag      = {{7{old_tap[31]}}, old_tap[31:16], dither_imag, 3'b000};
+  assign sum_real       = base_real + combine_real_q;
+  assign sum_imag       = base_imag + combine_imag_q;
+  assign new_tap[15:0]  = saturate16(sum_real[41:19]);
+  assign new_tap[31:16] = saturate16(sum_imag[41:19]);
 
   // ------------------------------------------------------------
-  // Weight assembly
+  // New quarter
   // ------------------------------------------------------------
 
-  // Loaded with the old weights, then shifted one tap per step with the new
-  // tap entering at the top, so the oldest remaining tap is always at bit 0.
-  logic assembly_clk;
+  // Each new tap enters at the top. After its fourth tap the register holds
+  // the new quarter for one cycle, in which it is written and queued.
+  logic         new_clk;
+  logic [127:0] new_q;
 
-  sic_clock_gate u_assembly_gate (
+  sic_clock_gate u_new_gate (
     .clk     (clk),
-    .en      (load_old || shift_in),
+    .en      (combine_valid_q),
     .test_en (test_en),
-    .gclk    (assembly_clk)
+    .gclk    (new_clk)
   );
 
-  always_ff @(posedge assembly_clk) begin
-    if (load_old) begin
-      assembly_q <= weights;
+  always_ff @(posedge new_clk) begin
+    new_q <= {new_tap, new_q[127:32]};
+  end
+
+  assign write_request = combine_valid_q && (combine_tap_q[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
     end else begin
-      assembly_q[223:0]   <= assembly_q[255:32];
-      assembly_q[255:224] <= new_tap[0];
-      assembly_q[479:256] <= assembly_q[511:288];
-      assembly_q[511:480] <= new_tap[1];
+      push <= write_request;
     end
   end
 
-  assign update = assembly_q;
+  logic [1:0] push_quarter_q;
+
+  always_ff @(posedge clk) begin
+    push_quarter_q <= combine_tap_q[3:2];
+  end
+
+  assign last_beat = push && (push_quarter_q == 2'd3);
+  assign update    = new_q;
+
+  // ------------------------------------------------------------
+  // SRAM request contexts
+  // ------------------------------------------------------------
+
+  // Requests from G+17 on take the context from the tail copy. A read of one
+  // pass and a write of the previous pass may fall in the same cycle, on
+  // different quarters.
+  logic [7:0] tail_context_q;
+
+  always_ff @(posedge tail_clk) begin
+    tail_context_q <= gain_context;
+  end
+
+  assign read_quarter  = tap_q[3:2];
+  assign read_context  = (tap_q >= 4'd10) ? tail_context_q : gain_context;
+  assign write_quarter = combine_tap_q[3:2];
+  assign write_context = (combine_tap_q >= 4'd4) ? tail_context_q : gain_context;
 
 endmodule
