@@ -41,4 +41,22 @@ package sic_pkg;
 
   parameter int MIN_ISSUE_GAP = 17;
 
+  // same-bank spacing of two updates, covering the weight write-back
+  parameter int UPDATE_WEIGHT_SPACING = ROUND_TRIP + W_WRITE - W_ERR_READ + 1;
+  parameter int UPDATE_SPACING        = (BANK_BUSY > UPDATE_WEIGHT_SPACING) ? BANK_BUSY
+                                                                            : UPDATE_WEIGHT_SPACING;
+
+  // An issue that reads w this many cycles after an update would meet that
+  // update's w read or w write on the single-port weight SRAMs.
+  parameter int FORBID_READ_DELTA  = ROUND_TRIP + W_UPD_READ - W_ERR_READ;
+  parameter int FORBID_WRITE_DELTA = ROUND_TRIP + W_WRITE - W_ERR_READ;
+
+  // ------------------------------------------------------------
+  // Register file
+  // ------------------------------------------------------------
+
+  parameter logic [31:0] CHIP_ID      = 32'h5349_4301;
+  parameter logic [15:0] LAMBDA_RESET = 16'hFD71;
+  parameter logic [15:0] PINIT_RESET  = 16'h0100;
+
 endpackage
