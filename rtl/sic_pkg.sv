@@ -33,7 +33,7 @@ package sic_pkg;
   // w read and write for the update pass, after the gain register cycle
   parameter int W_UPD_READ     = 8;
   parameter int W_WRITE        = 14;
-  parameter int OUT_FIFO_BEATS = 16;
+  parameter int OUT_FIFO_BEATS = 24;
 
   // ------------------------------------------------------------
   // Issue stage

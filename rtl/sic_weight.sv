@@ -64,10 +64,6 @@ module sic_weight
   localparam logic [1:0] RET_GAIN    = 2'd0;
   localparam logic [1:0] RET_P_BEAT  = 2'd1;
 
-  // The error pass writes e at T+24, and the gain reads it back at T+ROUND_TRIP.
-  localparam int ERROR_WRITE = 24;
-  localparam int ERROR_DELAY = ROUND_TRIP - ERROR_WRITE;
-
   // ------------------------------------------------------------
   // Reset, test and scan
   // ------------------------------------------------------------
@@ -315,36 +311,9 @@ module sic_weight
 
   assign sequence_data = weight_read[sequence_quarter*128 +: 128];
 
-  // ------------------------------------------------------------
-  // Error delay line
-  // ------------------------------------------------------------
-
   logic        error_valid;
   logic [63:0] error;
   logic [63:0] error_delayed;
-  logic [5:0]  write_slot_q;
-  logic [5:0]  read_slot_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      write_slot_q <= 6'd0;
-      read_slot_q  <= 6'(-ERROR_DELAY);
-    end else begin
-      write_slot_q <= write_slot_q + 6'd1;
-      read_slot_q  <= read_slot_q + 6'd1;
-    end
-  end
-
-  sic_sram_2p_64x64 u_error_sram (
-    .clk           (clk),
-    .test_en       (test_en),
-    .write_enable  (error_valid),
-    .write_address (write_slot_q),
-    .write_data    (error),
-    .read_enable   (gain_start),
-    .read_address  (read_slot_q),
-    .read_data     (error_delayed)
-  );
 
   // ------------------------------------------------------------
   // Error pass
@@ -392,23 +361,27 @@ module sic_weight
   );
 
   // ------------------------------------------------------------
-  // Weight output
+  // Error delay and weight output
   // ------------------------------------------------------------
 
-  sic_weight_out_fifo u_out_fifo (
-    .clk          (clk),
-    .rst_n        (reset_n_q),
-    .rst_raw_n    (rst_raw_n),
-    .test_en      (test_en),
-    .push         (push),
-    .push_beat    (weight_update),
-    .push_context (return_context_q),
-    .m_wgt_tvalid (m_wgt_tvalid),
-    .m_wgt_tready (m_wgt_tready),
-    .m_wgt_tdata  (m_wgt_tdata),
-    .m_wgt_tuser  (m_wgt_tuser),
-    .m_wgt_tlast  (m_wgt_tlast),
-    .beat_taken   (beat_taken)
+  sic_weight_queue u_queue (
+    .clk           (clk),
+    .rst_n         (reset_n_q),
+    .rst_raw_n     (rst_raw_n),
+    .test_en       (test_en),
+    .error_valid   (error_valid),
+    .error         (error),
+    .error_read    (gain_start),
+    .error_delayed (error_delayed),
+    .push          (push),
+    .push_beat     (weight_update),
+    .push_context  (return_context_q),
+    .m_wgt_tvalid  (m_wgt_tvalid),
+    .m_wgt_tready  (m_wgt_tready),
+    .m_wgt_tdata   (m_wgt_tdata),
+    .m_wgt_tuser   (m_wgt_tuser),
+    .m_wgt_tlast   (m_wgt_tlast),
+    .beat_taken    (beat_taken)
   );
 
   // ------------------------------------------------------------
