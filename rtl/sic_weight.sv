@@ -263,7 +263,7 @@ module sic_weight
   logic [1:0]   update_write_quarter;
   logic [7:0]   update_write_context;
   logic [511:0] weight_read;
-  logic [127:0] weight_update;
+  logic [127:0] weight_write;
   logic [127:0] sequence_data;
 
   for (genvar q = 0; q < 4; q++) begin : g_weight_sram
@@ -304,33 +304,33 @@ module sic_weight
       .enable     (enable_q),
       .write      (write_q),
       .address    (address_q),
-      .write_data (weight_update),
+      .write_data (weight_write),
       .read_data  (weight_read[q*128 +: 128])
     );
   end
 
   assign sequence_data = weight_read[sequence_quarter*128 +: 128];
 
-  logic        error_valid;
-  logic [63:0] error;
-  logic [63:0] error_delayed;
-
   // ------------------------------------------------------------
   // Error pass
   // ------------------------------------------------------------
 
+  logic        error_valid;
+  logic [63:0] error;
+  logic [63:0] error_delayed;
+
   sic_weight_error u_error (
-    .clk         (clk),
-    .rst_n       (reset_n_q),
-    .test_en     (test_en),
+    .clk             (clk),
+    .rst_n           (reset_n_q),
+    .test_en         (test_en),
     .capture         (sequence_capture && !sequence_weight_q),
     .capture_quarter (sequence_quarter),
     .fresh           (issue_fresh_q),
     .weights         (sequence_data),
-    .regressor   (regressor_q),
-    .observation (observation_q),
-    .error_valid (error_valid),
-    .error       (error)
+    .regressor       (regressor_q),
+    .observation     (observation_q),
+    .error_valid     (error_valid),
+    .error           (error)
   );
 
   // ------------------------------------------------------------
@@ -357,7 +357,7 @@ module sic_weight
     .write_quarter   (update_write_quarter),
     .write_context   (update_write_context),
     .push            (push),
-    .update          (weight_update)
+    .update          (weight_write)
   );
 
   // ------------------------------------------------------------
@@ -374,7 +374,7 @@ module sic_weight
     .error_read    (gain_start),
     .error_delayed (error_delayed),
     .push          (push),
-    .push_beat     (weight_update),
+    .push_beat     (weight_write),
     .push_context  (return_context_q),
     .m_wgt_tvalid  (m_wgt_tvalid),
     .m_wgt_tready  (m_wgt_tready),

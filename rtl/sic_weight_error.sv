@@ -96,46 +96,56 @@ module sic_weight_error (
   // Operand select
   // ------------------------------------------------------------
 
-  logic [31:0] weight_tap;
-  logic [31:0] regressor_tap;
-  logic [31:0] operand_weight_q;
-  logic [31:0] operand_regressor_q;
-  logic        operand_valid_q;
-  logic [3:0]  operand_tap_q;
+  // Three real products per complex product: with w = a + jb and x = c + jd,
+  // k1 = c(a - b), k2 = a(d - c) and k3 = b(c + d) give Re(conj(w) x) = k1 + k3
+  // and Im(conj(w) x) = k1 + k2.
+  logic [31:0]        weight_tap;
+  logic [31:0]        regressor_tap;
+  logic signed [15:0] weight_real;
+  logic signed [15:0] weight_imag;
+  logic signed [15:0] regressor_real;
+  logic signed [15:0] regressor_imag;
+  logic signed [15:0] operand_regressor_real_q;
+  logic signed [16:0] operand_weight_difference_q;
+  logic signed [15:0] operand_weight_real_q;
+  logic signed [16:0] operand_regressor_difference_q;
+  logic signed [15:0] operand_weight_imag_q;
+  logic signed [16:0] operand_regressor_sum_q;
+  logic               operand_valid_q;
+  logic [3:0]         operand_tap_q;
 
-  assign weight_tap    = weight_q[tap_q[1:0]*32 +: 32];
-  assign regressor_tap = (tap_q[3:1] == 3'b111) ? late_regressor_q[tap_q[0]*32 +: 32]
-                                                : regressor[tap_q[2:0]*32 +: 32];
+  assign weight_tap     = weight_q[tap_q[1:0]*32 +: 32];
+  assign regressor_tap  = (tap_q[3:1] == 3'b111) ? late_regressor_q[tap_q[0]*32 +: 32]
+                                                 : regressor[tap_q[2:0]*32 +: 32];
 
   // A fresh context has zero weights, so its products are forced to zero.
+  assign weight_real    = fresh_q ? 16'sd0 : weight_tap[15:0];
+  assign weight_imag    = fresh_q ? 16'sd0 : weight_tap[31:16];
+  assign regressor_real = regressor_tap[15:0];
+  assign regressor_imag = regressor_tap[31:16];
+
   always_ff @(posedge clk) begin
-    operand_weight_q    <= fresh_q ? 32'd0 : weight_tap;
-    operand_regressor_q <= regressor_tap;
-    operand_tap_q       <= tap_q;
+    operand_regressor_real_q       <= regressor_real;
+    operand_weight_difference_q    <= 17'(weight_real) - 17'(weight_imag);
+    operand_weight_real_q          <= weight_real;
+    operand_regressor_difference_q <= 17'(regressor_imag) - 17'(regressor_real);
+    operand_weight_imag_q          <= weight_imag;
+    operand_regressor_sum_q        <= 17'(regressor_real) + 17'(regressor_imag);
+    operand_tap_q                  <= tap_q;
   end
 
   // ------------------------------------------------------------
   // Products of conj(w) x
   // ------------------------------------------------------------
 
-  logic signed [15:0] weight_real;
-  logic signed [15:0] weight_imag;
-  logic signed [15:0] regressor_real;
-  logic signed [15:0] regressor_imag;
-  logic signed [31:0] product_q [4];
+  logic signed [32:0] product_q [3];
   logic               product_valid_q;
   logic [3:0]         product_tap_q;
 
-  assign weight_real    = operand_weight_q[15:0];
-  assign weight_imag    = operand_weight_q[31:16];
-  assign regressor_real = operand_regressor_q[15:0];
-  assign regressor_imag = operand_regressor_q[31:16];
-
   always_ff @(posedge clk) begin
-    product_q[0]  <= weight_real * regressor_real;
-    product_q[1]  <= weight_imag * regressor_imag;
-    product_q[2]  <= weight_real * regressor_imag;
-    product_q[3]  <= weight_imag * regressor_real;
+    product_q[0]  <= operand_regressor_real_q * operand_weight_difference_q;
+    product_q[1]  <= operand_weight_real_q * operand_regressor_difference_q;
+    product_q[2]  <= operand_weight_imag_q * operand_regressor_sum_q;
     product_tap_q <= operand_tap_q;
   end
 
@@ -149,8 +159,8 @@ module sic_weight_error (
   logic [3:0]         combine_tap_q;
 
   always_ff @(posedge clk) begin
-    combine_real_q <= product_q[0] + product_q[1];
-    combine_imag_q <= product_q[2] - product_q[3];
+    combine_real_q <= product_q[0] + product_q[2];
+    combine_imag_q <= product_q[0] + product_q[1];
     combine_tap_q  <= product_tap_q;
   end
 

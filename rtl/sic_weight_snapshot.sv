@@ -26,10 +26,16 @@ module sic_weight_snapshot (
   // Halves of 4 words
   // ------------------------------------------------------------
 
-  // A P beat fills two halves at once, a w quarter one half.
+  // A P beat fills two halves at once, a w quarter one half. Even halves load
+  // from one bus and odd halves from the other, so no half needs a select.
   logic [127:0] half [8];
   logic [7:0]   half_clk;
   logic [7:0]   half_load;
+  logic [127:0] even_data;
+  logic [127:0] odd_data;
+
+  assign even_data = weight_capture ? weights : beat_data[127:0];
+  assign odd_data  = weight_capture ? weights : beat_data[255:128];
 
   for (genvar h = 0; h < 8; h++) begin : g_half
     logic [127:0] words_q;
@@ -48,14 +54,8 @@ module sic_weight_snapshot (
       .gclk    (half_clk[h])
     );
 
-    if (h < 4) begin : g_weight_data
-      always_ff @(posedge half_clk[h]) begin
-        words_q <= weight_capture ? weights : beat_data[(h%2)*128 +: 128];
-      end
-    end else begin : g_matrix_data
-      always_ff @(posedge half_clk[h]) begin
-        words_q <= beat_data[(h%2)*128 +: 128];
-      end
+    always_ff @(posedge half_clk[h]) begin
+      words_q <= (h % 2 == 0) ? even_data : odd_data;
     end
 
     assign half[h] = words_q;

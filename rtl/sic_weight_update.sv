@@ -159,12 +159,14 @@ module sic_weight_update (
   // ------------------------------------------------------------
 
   // The pass runs to G+26, but the next gain may reload the gain register at
-  // G+17. What the pass reads from then on (pi taps 2-7 for chain 1 and the
-  // fresh flag) is copied at G+16 and read from the copy.
+  // G+17. What the pass reads from then on (pi taps 2-7 of chain 1, the fresh
+  // flag and the context) is copied at G+16 and read from the copy.
   logic         tail_load;
   logic         tail_clk;
   logic [191:0] tail_gain_q;
   logic         tail_fresh_q;
+  logic [7:0]   tail_context_q;
+  logic [2:0]   tail_tap;
 
   assign tail_load = tap_active_q && (tap_q == 4'd9);
 
@@ -176,29 +178,37 @@ module sic_weight_update (
   );
 
   always_ff @(posedge tail_clk) begin
-    tail_gain_q  <= gain[255:64];
-    tail_fresh_q <= fresh;
+    tail_gain_q    <= gain[255:64];
+    tail_fresh_q   <= fresh;
+    tail_context_q <= gain_context;
   end
 
   // ------------------------------------------------------------
   // Operands of pi_i * U_j
   // ------------------------------------------------------------
 
+  // Three real products per complex product: with U = a + jb and pi = c + jd,
+  // k1 = a(c + d), k2 = c(b - a) and k3 = d(a + b) give re = k1 - k3 and
+  // im = k1 + k2. The sums of a and b are formed once for each chain.
   logic [31:0]        gain_value;
   logic signed [23:0] current_real_q;
-  logic signed [23:0] current_imag_q;
+  logic signed [24:0] current_difference_q;
+  logic signed [24:0] current_sum_q;
   logic signed [15:0] gain_real_q;
   logic signed [15:0] gain_imag_q;
+  logic signed [16:0] gain_sum_q;
   logic               operand_valid_q;
   logic [3:0]         operand_tap_q;
 
-  assign gain_value = (tap_q >= 4'd10) ? tail_gain_q[(tap_q[2:0]-3'd2)*32 +: 32]
+  assign tail_tap   = tap_q[2:0] - 3'd2;
+  assign gain_value = (tap_q >= 4'd10) ? tail_gain_q[tail_tap*32 +: 32]
                                        : gain[tap_q[2:0]*32 +: 32];
 
   always_ff @(posedge clk) begin
     if (tap_active_q && (tap_q[2:0] == 3'd0)) begin
-      current_real_q <= chain_real_q[tap_q[3]];
-      current_imag_q <= chain_imag_q[tap_q[3]];
+      current_real_q       <= chain_real_q[tap_q[3]];
+      current_difference_q <= 25'(chain_imag_q[tap_q[3]]) - 25'(chain_real_q[tap_q[3]]);
+      current_sum_q        <= 25'(chain_real_q[tap_q[3]]) + 25'(chain_imag_q[tap_q[3]]);
     end
   end
 
@@ -206,6 +216,7 @@ module sic_weight_update (
     if (tap_active_q) begin
       gain_real_q <= gain_value[15:0];
       gain_imag_q <= gain_value[31:16];
+      gain_sum_q  <= 17'(signed'(gain_value[15:0])) + 17'(signed'(gain_value[31:16]));
     end
     operand_tap_q <= tap_q;
   end
@@ -214,7 +225,7 @@ module sic_weight_update (
   // Products and complex combine
   // ------------------------------------------------------------
 
-  logic signed [39:0] product_q [4];
+  logic signed [40:0] product_q [3];
   logic               product_valid_q;
   logic [3:0]         product_tap_q;
   logic signed [40:0] combine_real_q;
@@ -223,16 +234,15 @@ module sic_weight_update (
   logic [3:0]         combine_tap_q;
 
   always_ff @(posedge clk) begin
-    product_q[0]  <= current_real_q * gain_real_q;
-    product_q[1]  <= current_imag_q * gain_imag_q;
-    product_q[2]  <= current_imag_q * gain_real_q;
-    product_q[3]  <= current_real_q * gain_imag_q;
+    product_q[0]  <= current_real_q * gain_sum_q;
+    product_q[1]  <= current_difference_q * gain_real_q;
+    product_q[2]  <= current_sum_q * gain_imag_q;
     product_tap_q <= operand_tap_q;
   end
 
   always_ff @(posedge clk) begin
-    combine_real_q <= product_q[0] - product_q[1];
-    combine_imag_q <= product_q[2] + product_q[3];
+    combine_real_q <= product_q[0] - product_q[2];
+    combine_imag_q <= product_q[0] + product_q[1];
     combine_tap_q  <= product_tap_q;
   end
 
@@ -372,12 +382,6 @@ module sic_weight_update (
   // Requests from G+17 on take the context from the tail copy. A read of one
   // pass and a write of the previous pass may fall in the same cycle, on
   // different quarters.
-  logic [7:0] tail_context_q;
-
-  always_ff @(posedge tail_clk) begin
-    tail_context_q <= gain_context;
-  end
-
   assign read_quarter  = tap_q[3:2];
   assign read_context  = (tap_q >= 4'd10) ? tail_context_q : gain_context;
   assign write_quarter = combine_tap_q[3:2];
