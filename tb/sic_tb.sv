@@ -402,6 +402,10 @@ module sic_tb;
 
   int apb_cycles;
 
+  function automatic string operation_name(input logic write);
+    return write ? "write" : "read";
+  endfunction
+
   // Starts at a falling pclk edge and returns after the completing rising edge.
   task automatic apb_transfer_here(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                                    output logic [31:0] rdata, output logic slverr, output logic aborted);
@@ -436,7 +440,7 @@ module sic_tb;
         break;
       waited++;
       if (waited > APB_TIMEOUT) begin
-        fail($sformatf("APB %s at 0x%03h never completed", write ? "write" : "read", address));
+        fail($sformatf("APB %s at 0x%03h never completed", operation_name(write), address));
         break;
       end
     end

@@ -73,12 +73,14 @@
   task automatic check_response(input int record, input logic [31:0] rdata, input logic slverr,
                                 input logic [31:0] mask);
     logic [159:0] expected;
+    string        operation;
 
-    expected = exp_rec[resp_record[resp_of[record]]];
+    operation = (kind_of(record) == KIND_WRITE) ? "write" : "read";
+    expected  = exp_rec[resp_record[resp_of[record]]];
     if (slverr != expected[32] || (rdata & mask) != (expected[31:0] & mask))
       fail($sformatf("case %s record %0d: %s 0x%03h gave data 0x%08h PSLVERR %0d, expected 0x%08h PSLVERR %0d (mask 0x%08h)",
-                     case_name, record, kind_of(record) == KIND_WRITE ? "write" : "read", address_of(record),
-                     rdata, slverr, expected[31:0], expected[32], mask));
+                     case_name, record, operation, address_of(record), rdata, slverr, expected[31:0],
+                     expected[32], mask));
   endtask
 
   task automatic run_barrier(input int record);

@@ -62,13 +62,18 @@
     return packed_p;
   endfunction
 
+  // Beats seen while the last readout request was served
+  int readout_beats = 0;
+
   // One readout with the APB held for its whole sequence
   task automatic readout(input int context_id, input logic weights, output logic [1023:0] snapshot);
     logic [31:0] status;
     logic [31:0] word;
     int          polls;
+    int          beats_at_request;
 
     apb_acquire();
+    beats_at_request = beat_position;
     apb_write(ADDR_READOUT, {23'd0, weights, context_id[7:0]});
     polls = 0;
     forever begin
@@ -81,6 +86,7 @@
         break;
       end
     end
+    readout_beats = beat_position - beats_at_request;
     apb_expect(ADDR_READOUT, 32'h1FF, {23'd0, weights, context_id[7:0]}, "READOUT read-back");
     snapshot = '0;
     for (int k = 0; k < 32; k++) begin
@@ -477,7 +483,13 @@
   int final_response [$];
 
   function automatic void find_final_readouts();
-    for (int r = 0; r < in_end; r++) begin
+    int last_stream;
+
+    last_stream = 0;
+    for (int r = 0; r < in_end; r++)
+      if (kind_of(r) == KIND_REG || kind_of(r) == KIND_OBS)
+        last_stream = r;
+    for (int r = last_stream; r < in_end; r++) begin
       if (kind_of(r) == KIND_WRITE && address_of(r) == ADDR_READOUT) begin
         int reads;
 
@@ -505,15 +517,16 @@
     int            lowest;
     int            highest;
     int            matched;
-    int            beats_before;
 
-    if (!readout_state_free() || !script_running)
+    if (!readout_state_free() || !script_running) begin
+      $display("%s readout of ctx %0d left out: the case reads the readout state next or has ended",
+               weights ? "w" : "P", context_id);
       return;
-    beats_before = beat_position;
-    lowest       = seen_count[context_id];
+    end
+    lowest  = seen_count[context_id];
     readout(context_id, weights, snapshot);
-    highest      = seen_count[context_id] + 2;
-    if (beat_position > beats_before)
+    highest = seen_count[context_id] + 2;
+    if (readout_beats > 0)
       readouts_in_traffic++;
 
     matched = -1;
@@ -538,8 +551,8 @@
       fail($sformatf("%s readout of ctx %0d in traffic matches no state (updates %0d to %0d seen)\n  read %h",
                      weights ? "w" : "P", context_id, lowest, highest, snapshot));
     else
-      $display("%s readout of ctx %0d in traffic: state after update %0d, %0d beats during it",
-               weights ? "w" : "P", context_id, matched, beat_position - beats_before);
+      $display("%s readout of ctx %0d in traffic: state after update %0d, %0d beats while it was served",
+               weights ? "w" : "P", context_id, matched, readout_beats);
   endtask
 
   task automatic test_readout();
@@ -572,26 +585,30 @@
           while (script_barrier && script_running)
             @(posedge clk);
           readout_in_traffic(busiest, 1'b1, -1, P_INIT_RESET[15:0]);
+          while (script_barrier && script_running)
+            @(posedge clk);
           readout_in_traffic(idle_context, round[0], -1, P_INIT_RESET[15:0]);
         end
 
-        // P and w of each finally read context once its last update is out
-        for (int f = 0; f < final_context.size(); f++) begin
+        // P or w of each finally read context once its last update is out,
+        // one readout per context so that each starts while updates still run
+        for (int f = 0; f < final_context.size(); f += 2) begin
           int last_packet;
+          int chosen;
 
-          last_packet = nth_packet_of(final_context[f], packets_of(final_context[f]));
+          chosen      = (f > 0 && f + 1 < final_context.size()) ? f + int'(random_below(2)) : f;
+          last_packet = nth_packet_of(final_context[chosen], packets_of(final_context[chosen]));
           while (beat_position < 4 * (last_packet + 1) && script_running)
             @(posedge clk);
           while (script_barrier && script_running)
             @(posedge clk);
-          if (beat_position + 32 < beat_total)
-            readout_in_traffic(final_context[f], final_kind[f][0], f, P_INIT_RESET[15:0]);
+          readout_in_traffic(final_context[chosen], final_kind[chosen][0], chosen, P_INIT_RESET[15:0]);
         end
       end
     join
 
     $display("%0d readouts ran while updates came out", readouts_in_traffic);
-    if (readouts_in_traffic < 6)
+    if (readouts_in_traffic < 5)
       fail($sformatf("only %0d readouts ran in traffic", readouts_in_traffic));
 
     // Two readout requests in a row: the second is rejected while the first is busy
@@ -700,7 +717,7 @@
     apb_acquire();
     phase = real'(5 + random_below(90)) / 100.0 * clk_period_ns;
     #(phase);
-    $display("%s at %0t ns: %0d beats out, %0d regressors taken, %0d queued",
+    $display("%s at %0.3f ns: %0d beats out, %0d regressors taken, %0d queued",
              apb ? "rst_n and presetn" : "rst_n", $realtime, beat_position, reg_taken, reg_queue.size());
     reset_pulse(1'b1, apb, RESET_NS);
     if (!cut_seen)
@@ -781,10 +798,12 @@
   // APB reset
   // ------------------------------------------------------------
 
-  // presetn falls in one cycle of a transfer, and the next transfer starts in
-  // the first cycle after release. A cut write takes effect once or not at all.
-  task automatic presetn_in_transfer(input logic write, input int cut_cycle, input logic [31:0] value,
-                                     input logic [31:0] next_value);
+  // A reset falls in one cycle of a transfer, and the next transfer starts in
+  // the first pclk cycle after release. Under presetn the transfer is abandoned
+  // and a cut write takes effect once or not at all. Under rst_n alone it
+  // completes, normally or with PSLVERR, and the registers end at reset values.
+  task automatic reset_in_transfer(input logic core, input logic apb, input logic write, input int cut_cycle,
+                                   input logic [31:0] value, input logic [31:0] next_value);
     logic [31:0] rdata;
     logic        slverr;
     logic        aborted;
@@ -799,24 +818,44 @@
         // Before the rising edge that ends cycle cut_cycle
         phase = real'(5 + random_below(40)) / 100.0 * pclk_period_ns;
         #(real'(cut_cycle) * pclk_period_ns + phase);
-        presetn = 1'b0;
+        if (core)
+          rst_n = 1'b0;
+        if (apb)
+          presetn = 1'b0;
         #(RESET_NS);
-        @(negedge pclk);
-        presetn = 1'b1;
+        if (apb)
+          @(negedge pclk);
+        if (core)
+          rst_n = 1'b1;
+        if (apb)
+          presetn = 1'b1;
       end
     join
-    if (!aborted)
+    if (apb && !aborted)
       fail($sformatf("transfer completed although presetn fell in its cycle %0d", cut_cycle));
+    if (!apb && aborted)
+      fail($sformatf("transfer cut by rst_n in its cycle %0d", cut_cycle));
+    if (!apb && !slverr && !write && rdata != ID_VALUE)
+      fail($sformatf("read cut by rst_n in cycle %0d completed with data 0x%08h", cut_cycle, rdata));
 
-    // First cycle after release: presetn rose at this falling edge
+    // First cycle after release
+    if (!apb)
+      @(negedge pclk);
     apb_transfer_here(1'b0, ADDR_LAMBDA, '0, rdata, slverr, aborted);
-    if (slverr || aborted)
-      fail($sformatf("read in the first cycle after presetn: PSLVERR %0d cut %0d", slverr, aborted));
-    else if (rdata != old_value && !(write && rdata == value))
-      fail($sformatf("LAMBDA 0x%08h after a cut %s, expected 0x%08h%s", rdata, write ? "write" : "read",
-                     old_value, write ? " or the written value" : ""));
+    if (aborted)
+      fail("first transfer after a reset was cut");
+    else if (!core && (slverr || (rdata != old_value && !(write && rdata == value))))
+      fail($sformatf("LAMBDA 0x%08h PSLVERR %0d after presetn in a %s, expected 0x%08h%s", rdata, slverr,
+                     write ? "write" : "read", old_value, write ? " or the written value" : ""));
+    else if (core && (slverr ? rdata != 0 : rdata != LAMBDA_RESET))
+      fail($sformatf("first LAMBDA read after a core reset: data 0x%08h PSLVERR %0d", rdata, slverr));
+
+    if (core) begin
+      wait_core_ready();
+      apb_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, LAMBDA_RESET, "LAMBDA after a core reset in a transfer");
+    end
     apb_write(ADDR_LAMBDA, next_value);
-    apb_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, next_value, "LAMBDA after a write past presetn");
+    apb_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, next_value, "LAMBDA after a write past the reset");
     repeat (20) @(posedge pclk);
     apb_expect(ADDR_LAMBDA, 32'hFFFF_FFFF, next_value, "LAMBDA 20 cycles later, so no cut write replayed");
   endtask
@@ -839,10 +878,14 @@
       length = apb_cycles;
     $display("plain APB transfer: %0d pclk cycles", length);
 
-    // presetn in every cycle of a write and of a read, core idle
+    // Each reset alone and both together in every cycle of a write and of a read, core idle
     for (int k = 0; k < length; k++) begin
-      presetn_in_transfer(1'b1, k, 32'h9100 + 32'(k), 32'hA100 + 32'(k));
-      presetn_in_transfer(1'b0, k, 32'h0, 32'hB100 + 32'(k));
+      reset_in_transfer(1'b0, 1'b1, 1'b1, k, 32'h9100 + 32'(k), 32'hA100 + 32'(k));
+      reset_in_transfer(1'b0, 1'b1, 1'b0, k, 32'h0, 32'hB100 + 32'(k));
+      reset_in_transfer(1'b1, 1'b0, 1'b1, k, 32'h9200 + 32'(k), 32'hA200 + 32'(k));
+      reset_in_transfer(1'b1, 1'b0, 1'b0, k, 32'h0, 32'hB200 + 32'(k));
+      reset_in_transfer(1'b1, 1'b1, 1'b1, k, 32'h9300 + 32'(k), 32'hA300 + 32'(k));
+      reset_in_transfer(1'b1, 1'b1, 1'b0, k, 32'h0, 32'hB300 + 32'(k));
     end
 
     // presetn alone in traffic, twice: the case still runs through
@@ -856,7 +899,7 @@
           apb_acquire();
           @(negedge pclk);
           #(real'(random_below(900)) / 100.0);
-          $display("presetn at %0t ns: %0d beats out", $realtime, beat_position);
+          $display("presetn at %0.3f ns: %0d beats out", $realtime, beat_position);
           reset_pulse(1'b0, 1'b1, RESET_NS);
           @(negedge pclk);
           apb_transfer_here(1'b0, ADDR_ID, '0, rdata, slverr, aborted);
