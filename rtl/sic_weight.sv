@@ -239,13 +239,13 @@ module sic_weight
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       gain_seen <= 1'b0;
+      gain_bank <= 2'd0;
     end else begin
       gain_seen <= gain_start;
+      if (gain_start) begin
+        gain_bank <= return_context_q[1:0];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    gain_bank <= return_context_q[1:0];
   end
 
   // ------------------------------------------------------------

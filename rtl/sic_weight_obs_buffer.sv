@@ -55,10 +55,14 @@ module sic_weight_obs_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
+      head_last_q  <= 1'b0;
       next_valid_q <= 1'b0;
     end else begin
       head_valid_q <= load_head || (head_valid_q && !pop);
       next_valid_q <= load_next || (next_valid_q && !pop);
+      if (load_head) begin
+        head_last_q <= head_from_next ? next_last_q : s_obs_tlast;
+      end
     end
   end
 
@@ -66,7 +70,6 @@ module sic_weight_obs_buffer (
     if (load_head) begin
       head_data_q <= head_from_next ? next_data_q : s_obs_tdata;
       head_tag_q  <= head_from_next ? next_tag_q  : s_obs_tuser;
-      head_last_q <= head_from_next ? next_last_q : s_obs_tlast;
     end
   end
 

@@ -182,7 +182,11 @@ module sic_weight_queue (
           end
         end
         READ_LOW, READ_WAIT: begin
-          read_phase_q <= issue_high ? READ_HIGH : READ_WAIT;
+          if (issue_high) begin
+            read_phase_q <= READ_HIGH;
+          end else begin
+            read_phase_q <= READ_WAIT;
+          end
         end
         default: begin
           if (load_out) begin
@@ -224,10 +228,14 @@ module sic_weight_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_last_q  <= 1'b0;
       beat_taken  <= 1'b0;
     end else begin
       out_valid_q <= load_out || (out_valid_q && !taken);
       beat_taken  <= taken;
+      if (load_out) begin
+        out_last_q <= (read_entry_q[1:0] == 2'd3);
+      end
     end
   end
 
@@ -235,7 +243,6 @@ module sic_weight_queue (
     if (load_out) begin
       out_data_q <= {read_data, low_hold_q};
       out_user_q <= {group_context_q[read_entry_q[4:2]], read_entry_q[1:0]};
-      out_last_q <= (read_entry_q[1:0] == 2'd3);
     end
   end
 
