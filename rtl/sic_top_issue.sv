@@ -351,18 +351,22 @@ module sic_top_issue
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      gap_q     <= '0;
-      history_q <= '0;
-      credit_q  <= CREDIT_WIDTH'(OUT_FIFO_BEATS);
+      gap_q    <= '0;
+      credit_q <= CREDIT_WIDTH'(OUT_FIFO_BEATS);
     end else begin
       if (update_go | readout_go | consume_go | obs_drop_go) begin
         gap_q <= COUNT_WIDTH'(MIN_ISSUE_GAP - 1);
       end else if (!gap_ok) begin
         gap_q <= gap_q - 1'b1;
       end
-      history_q <= {history_q[HISTORY-2:0], update_go};
-      credit_q  <= credit_q - (update_go ? CREDIT_WIDTH'(4) : '0) + CREDIT_WIDTH'(beat_taken);
+      credit_q <= credit_q - (update_go ? CREDIT_WIDTH'(4) : '0) + CREDIT_WIDTH'(beat_taken);
     end
+  end
+
+  // The history needs no reset. After a reset it can only hold an issue
+  // back, and it has shifted out long before software can set a subband.
+  always_ff @(posedge clk) begin
+    history_q <= {history_q[HISTORY-2:0], update_go};
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank

@@ -225,10 +225,7 @@ module sic_top_regs
   assign subband_bad = (subband_last >= subband_first) & (subband_width > 9'd127);
   assign readout_bad = readout_busy_q;
 
-  // A request that meets the core in reset is answered with an error and
-  // makes no write.
-  assign reject = ~reset_n_q
-                | ~hit_any
+  assign reject = ~hit_any
                 | (write_q & hit_read_only)
                 | (~write_q & hit_write_only)
                 | (write_q & hit_lambda & lambda_bad)
@@ -242,21 +239,19 @@ module sic_top_regs
 
   // The read multiplexer takes one-hot selects from the decode stage, so
   // the address compare and the data selection fall in different cycles.
-  always_comb begin
-    local_data = ({32{read_sel_q[0]}}  & CHIP_ID)
-               | ({32{read_sel_q[1]}}  & {28'h0, readout_done_q, readout_busy_q, mismatch_seen_q, reset_seen_q})
-               | ({32{read_sel_q[2]}}  & {16'h0, lambda_q})
-               | ({32{read_sel_q[3]}}  & {16'h0, pinit_q})
-               | ({32{read_sel_q[4]}}  & {7'h0, last0_q, 7'h0, first0_q})
-               | ({32{read_sel_q[5]}}  & {7'h0, last1_q, 7'h0, first1_q})
-               | ({32{read_sel_q[6]}}  & {23'h0, readout_kind_q, readout_ctx_q})
-               | ({32{read_sel_q[7]}}  & {16'h0, err_count_q})
-               | ({32{read_sel_q[8]}}  & rt_bank0)
-               | ({32{read_sel_q[9]}}  & rt_bank1)
-               | ({32{read_sel_q[10]}} & rt_bank2)
-               | ({32{read_sel_q[11]}} & rt_bank3)
-               | ({32{read_sel_q[12]}} & window_q);
-  end
+  assign local_data = ({32{read_sel_q[0]}}  & CHIP_ID)
+                    | ({32{read_sel_q[1]}}  & {28'h0, readout_done_q, readout_busy_q, mismatch_seen_q, reset_seen_q})
+                    | ({32{read_sel_q[2]}}  & {16'h0, lambda_q})
+                    | ({32{read_sel_q[3]}}  & {16'h0, pinit_q})
+                    | ({32{read_sel_q[4]}}  & {7'h0, last0_q, 7'h0, first0_q})
+                    | ({32{read_sel_q[5]}}  & {7'h0, last1_q, 7'h0, first1_q})
+                    | ({32{read_sel_q[6]}}  & {23'h0, readout_kind_q, readout_ctx_q})
+                    | ({32{read_sel_q[7]}}  & {16'h0, err_count_q})
+                    | ({32{read_sel_q[8]}}  & rt_bank0)
+                    | ({32{read_sel_q[9]}}  & rt_bank1)
+                    | ({32{read_sel_q[10]}} & rt_bank2)
+                    | ({32{read_sel_q[11]}} & rt_bank3)
+                    | ({32{read_sel_q[12]}} & window_q);
 
   // ------------------------------------------------------------
   // Decode stage
