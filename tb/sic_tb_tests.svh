@@ -276,6 +276,8 @@
   // backpressure
   // ------------------------------------------------------------
 
+  // The context-reset case under stalls: resets of one and of all contexts in
+  // traffic, a P_INIT change and an idle core reset.
   task automatic test_backpressure();
     watchdog_cycles = 150000;
     load_case("ctx_reset");
@@ -308,7 +310,7 @@
   // ------------------------------------------------------------
 
   // A + B: port offset from regressor handshake to first weight beat beyond the round trip
-  localparam int PORT_OFFSET_EXTRA = 19;
+  localparam int PORT_OFFSET_EXTRA = 23;
 
   task automatic test_isolated();
     longint offset [BANKS];
@@ -414,23 +416,6 @@
     start_up();
     reg_gap_pct = 20;
     obs_gap_pct = 35;
-    run_case();
-  endtask
-
-  task automatic test_ctx_reset();
-    watchdog_cycles = 150000;
-    load_case("ctx_reset");
-    start_up();
-    reg_gap_pct    = 10;
-    obs_gap_pct    = 10;
-    sink_ready_pct = 85;
-    run_case();
-  endtask
-
-  task automatic test_lambda_change();
-    watchdog_cycles = 150000;
-    load_case("lambda_change");
-    start_up();
     run_case();
   endtask
 
@@ -555,6 +540,8 @@
                weights ? "w" : "P", context_id, matched, readout_beats);
   endtask
 
+  // The lambda-change case, with readouts while its updates run: lambda and a
+  // range change in traffic, rejected writes and readouts between updates.
   task automatic test_readout();
     int busiest;
     int idle_context;

@@ -15,11 +15,9 @@ BENCH_RUNS := \
   test=backpressure,seed=3 \
   test=isolated \
   test=readout,seed=5 \
-  test=ctx_reset \
   test=oos_mismatch \
   test=ascending \
   test=x0_rank1 \
-  test=lambda_change \
   test=core_reset,seed=7 \
   test=apb_reset,seed=11 \
   test=leakage_step
