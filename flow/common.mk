@@ -1,0 +1,97 @@
+# ============================================================
+# common.mk
+# Flow settings shared by every level
+# ============================================================
+
+SIC_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIC_RTL     ?= $(SIC_ROOT)/rtl
+SIC_SCRIPTS  = $(SIC_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+
+# ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+
+# Each level reads the files of its own modules (by file name prefix), and
+# the clock gate wrapper is replaced by its kit cell for synthesis.
+SIC_RTL_FILES = $(SIC_RTL)/sic_pkg.sv \
+                $(filter-out $(SIC_RTL)/sic_pkg.sv $(SIC_RTL)/sic_clock_gate.sv, \
+                  $(sort $(foreach prefix,$(SIC_RTL_PREFIXES),$(wildcard $(SIC_RTL)/$(prefix)*.sv)))) \
+                $(SIC_ROOT)/flow/synth/sic_clock_gate.sv
+
+export VERILOG_FILES = $(SIC_RTL_FILES)
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# ------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------
+
+# SRAM views are typical only and serve both corners, derated in the SDC.
+# Partition views come one for each corner.
+export ADDITIONAL_LEFS = $(SIC_MACRO_LEFS) $(SIC_BLOCK_LEFS)
+export ADDITIONAL_LIBS = $(SIC_MACRO_LIBS) $(SIC_SLOW_BLOCK_LIBS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SIC_MACRO_LIBS) $(SIC_SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SIC_MACRO_LIBS) $(SIC_FAST_BLOCK_LIBS)
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+export FOOTPRINT_TCL       = $(SIC_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SIC_SCRIPTS)/macro_place.tcl
+export POST_FLOORPLAN_TCL  = $(SIC_SCRIPTS)/scan_swap.tcl
+export PDN_TCL             = $(SIC_SCRIPTS)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SIC_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(SIC_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(SIC_SCRIPTS)/post_place.tcl
+export LAYER_PARASITICS_FILE  = $(SIC_SCRIPTS)/set_rc.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SIC_SCRIPTS)/cts_repair.tcl
+
+# ------------------------------------------------------------
+# Routing and reports
+# ------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_REPORT_METRICS   = 1
+export GDS_ALLOW_EMPTY       = fake.*
+
+# ------------------------------------------------------------
+# Project settings read by the hooks
+# ------------------------------------------------------------
+
+export SIC_SCRIPTS
+export SIC_M6_PITCH  = 5.4
+export SIC_M6_OFFSET = 2.7
+export SIC_M6_WIDTH  = 0.288

@@ -1,0 +1,24 @@
+# ============================================================
+# abstract.tcl
+# Abstract view and one timing view of a partition
+# ============================================================
+
+# One corner a session, since with both loaded the fast view gets the slow
+# clock-to-output. The SDC is read without port drivers, which the model
+# would count into every arc, and with the test inputs free, so that every
+# arc stands in the view.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SIC_DB)
+set ::sic_abstract 1
+read_sdc $::env(SIC_SDC)
+source $::env(SIC_SCRIPTS)/set_rc.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(SIC_CORNER)
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner $::env(SIC_OUT)/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(SIC_OUT)/$design.lef
+}

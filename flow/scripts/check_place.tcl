@@ -1,0 +1,192 @@
+# ============================================================
+# check_place.tcl
+# Constraint, macro and supply checks on a placed level
+# ============================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SIC_SCRIPTS)/floorplan_util.tcl
+
+set failures {}
+set report {}
+
+proc fail {message} {
+  upvar #0 failures failures
+  lappend failures $message
+  puts "check_place: FAIL $message"
+}
+
+proc note {message} {
+  upvar #0 report report
+  lappend report $message
+  puts "check_place: $message"
+}
+
+proc write_verdict {} {
+  upvar #0 failures failures report report
+  set out [open $::env(SIC_REPORT) a]
+  foreach line $report {
+    puts $out "$::env(SIC_MODE): $line"
+  }
+  foreach line $failures {
+    puts $out "$::env(SIC_MODE): FAIL $line"
+  }
+  close $out
+  if {[llength $failures] > 0} {
+    error "check_place: [llength $failures] failures on $::env(DESIGN_NAME) in $::env(SIC_MODE)"
+  }
+  puts "check_place: $::env(DESIGN_NAME) passes in $::env(SIC_MODE)"
+  exit 0
+}
+
+# ------------------------------------------------------------
+# Design
+# ------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SIC_DB)
+source $::env(SIC_SCRIPTS)/set_rc.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# Object queries that match nothing
+# ------------------------------------------------------------
+
+# Each pattern of an SDC query must match, since OpenSTA only warns.
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command ::sic_original_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set flags {}
+    set patterns {}
+    foreach word $args {
+      if {[string match -* $word]} {
+        lappend flags $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    set found {}
+    foreach pattern $patterns {
+      set matched [::sic_original_COMMAND -quiet {*}$flags $pattern]
+      if {[llength $matched] == 0} {
+        fail "COMMAND $pattern matches nothing in $::sic_mode"
+      }
+      lappend found {*}$matched
+    }
+    return $found
+  }]
+}
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+# One mode a session, as in sign-off; the structural checks run with func.
+unset -nocomplain ::env(SIC_FLOW)
+set level $::env(DESIGN_NAME)
+
+foreach mode $::env(SIC_MODE) {
+  set ::sic_mode $mode
+  read_sdc constraints/${level}_${mode}.sdc
+
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+    -generated_clocks
+  set setup_report [sta::redirect_string_end]
+  foreach line [split $setup_report "\n"] {
+    if {[regexp {Warning: There (?:is|are) ([0-9]+) (.*)\.} $line -> count what]} {
+      fail "$mode: $count $what"
+    }
+  }
+
+  if {$mode eq "func"} {
+    note "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+    note "total negative slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+    report_checks -path_delay max -group_path_count 10 -format end
+    report_checks -path_delay max -fields {fanout cap slew}
+  }
+}
+
+if {$::env(SIC_MODE) ne "func"} {
+  write_verdict
+}
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+
+set die [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lappend macros $inst
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "macro $name lies outside the die"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    fail "macro $name is off the manufacturing grid"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+        [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    }
+  }
+}
+note "macros: [llength $macros] checked"
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement: $message"
+}
+
+# ------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------
+
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unconnected > 5} {
+  fail "[expr {$unconnected - 5}] more supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  if {[$block findNet $net] eq "NULL"} {
+    fail "supply net $net is missing"
+  } elseif {[catch {check_power_grid -net $net} message]} {
+    fail "supply net $net: $message"
+  }
+}
+
+write_verdict

@@ -1,0 +1,15 @@
+# ============================================================
+# cts_repair.tcl
+# Timing repair against budgets on the built tree
+# ============================================================
+
+# Port budgets count from the mean arrival of the built tree, so the SDC is
+# read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(SIC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

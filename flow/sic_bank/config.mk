@@ -1,0 +1,43 @@
+# ============================================================
+# config.mk
+# Matrix bank partition flow settings
+# ============================================================
+
+export DESIGN_NAME     = sic_bank
+export DESIGN_NICKNAME = sic_bank
+
+SIC_RTL_PREFIXES = sic_bank sic_sram_64x256 sic_sync
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+export SDC_FILE = $(SIC_ROOT)/constraints/sic_bank_func.sdc
+export SIC_SDC  = $(SDC_FILE)
+export SIC_FLOW = 1
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+
+SIC_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SIC_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ------------------------------------------------------------
+# Floorplan and scan
+# ------------------------------------------------------------
+
+# The first synthesis gave 7,100 um2 of cells, about 8,300 once scan and
+# repair are in, with 6,224 um2 of SRAM: 54% asks for 26,900 um2 of core.
+# The SRAM columns keep their 93.6 um at the south and the bus band its
+# 26 um at the north; the rest widens the spine.
+export DIE_AREA  = 0 0 183.6 146.34
+export CORE_AREA = 0.54 0.54 183.06 145.8
+
+export PLACE_DENSITY     = 0.62
+export MAX_ROUTING_LAYER = M6
+
+export SIC_SCAN_CHAINS = clk 0
+export SIC_UTILISATION = 54 3
