@@ -545,6 +545,8 @@ module sic_tb;
       "backpressure":  test_backpressure();
       "isolated":      test_isolated();
       "readout":       test_readout();
+      "ctx_reset":     test_ctx_reset();
+      "lambda_change": test_lambda_change();
       "oos_mismatch":  test_oos_mismatch();
       "ascending":     test_ascending();
       "x0_rank1":      test_x0_rank1();

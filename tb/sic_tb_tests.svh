@@ -276,8 +276,7 @@
   // backpressure
   // ------------------------------------------------------------
 
-  // The context-reset case under stalls: resets of one and of all contexts in
-  // traffic, a P_INIT change and an idle core reset.
+  // The context-reset case again, under stalls on every stream
   task automatic test_backpressure();
     watchdog_cycles = 150000;
     load_case("ctx_reset");
@@ -419,6 +418,22 @@
     run_case();
   endtask
 
+  task automatic test_ctx_reset();
+    watchdog_cycles = 150000;
+    load_case("ctx_reset");
+    start_up();
+    run_case();
+  endtask
+
+  task automatic test_lambda_change();
+    watchdog_cycles = 150000;
+    load_case("lambda_change");
+    start_up();
+    reg_gap_pct = 10;
+    obs_gap_pct = 10;
+    run_case();
+  endtask
+
   // ------------------------------------------------------------
   // readout
   // ------------------------------------------------------------
@@ -540,8 +555,7 @@
                weights ? "w" : "P", context_id, matched, readout_beats);
   endtask
 
-  // The lambda-change case, with readouts while its updates run: lambda and a
-  // range change in traffic, rejected writes and readouts between updates.
+  // The lambda-change case, with readouts while its updates run
   task automatic test_readout();
     int busiest;
     int idle_context;

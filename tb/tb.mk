@@ -9,15 +9,17 @@ TB_RTL   := rtl/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(wildcard rtl/*.sv)) $(w
 TB_SRC   := tb/sic_tb.sv
 TB_INC   := $(wildcard tb/*.svh)
 
-# One entry per run, plusargs joined by commas
+# One entry per run, plusargs joined by commas, as in the bench list of designs/sic_top.json
 BENCH_RUNS := \
   test=workload \
   test=backpressure,seed=3 \
   test=isolated \
   test=readout,seed=5 \
+  test=ctx_reset \
   test=oos_mismatch \
   test=ascending \
   test=x0_rank1 \
+  test=lambda_change \
   test=core_reset,seed=7 \
   test=apb_reset,seed=11 \
   test=leakage_step
@@ -28,8 +30,9 @@ bench-build: $(TB_BIN)
 
 $(TB_BIN): $(TB_RTL) $(TB_SRC) $(TB_INC)
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module sic_tb -Itb \
-	  -Mdir $(TB_BUILD)/obj -o sic_tb $(TB_RTL) $(TB_SRC)
+	verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique \
+	  --top-module sic_tb -Itb -Mdir $(TB_BUILD)/obj -o sic_tb $(TB_RTL) $(TB_SRC) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 	cp $(TB_BUILD)/obj/sic_tb $(TB_BIN)
 
 # A run passes on a last line of BENCH PASS with no failure line before it.
