@@ -7,7 +7,7 @@
     "rtl/sic_weight.sv",
     "rtl/sic_weight_error.sv",
     "rtl/sic_weight_obs_buffer.sv",
-    "rtl/sic_weight_out_fifo.sv",
+    "rtl/sic_weight_queue.sv",
     "rtl/sic_weight_snapshot.sv",
     "rtl/sic_weight_update.sv",
     "rtl/sic_clock_gate.sv"
