@@ -48,6 +48,23 @@ if {[info exists ::env(SIC_UTILISATION)]} {
 }
 
 # ------------------------------------------------------------
+# Threshold mix
+# ------------------------------------------------------------
+
+set standard 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name]} {
+    incr standard
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+}
+check {$slvt <= 0.25 * $standard} [format "SLVT holds %.1f%% of %d cells, at most 25%%" [expr {100.0 * $slvt / max(1, $standard)}] $standard]
+
+# ------------------------------------------------------------
 # Macros: orientation and keep-outs
 # ------------------------------------------------------------
 
@@ -71,7 +88,8 @@ foreach inst [$block getInsts] {
     set pin_x [expr {$orientation eq "R0" ? [$box xMin] : [$box xMax]}]
     set covered 0
     foreach area $blockages {
-      if {([$area xMax] == $pin_x || [$area xMin] == $pin_x) &&
+      set reach [dbu [expr {$::env(MACRO_ROWS_HALO_X) + 0.5}]]
+      if {(abs([$area xMax] - $pin_x) <= $reach || abs([$area xMin] - $pin_x) <= $reach) &&
           [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
         set covered 1
       }

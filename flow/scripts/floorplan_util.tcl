@@ -197,14 +197,17 @@ proc place_sram {name x y orientation} {
 }
 
 # Keep cells off the strip along a macro's pin edge, at most density
-# percent, so that its pins keep room for wiring and hold buffers.
+# percent, so that its pins keep room for wiring and hold buffers. The strip
+# starts past the row halo and its end caps, which a blockage would leave
+# outside every row.
 proc pin_keepout {name side width density} {
   set block [ord::get_db_block]
   set box [[$block findInst $name] getBBox]
+  set gap [dbu [expr {$::env(MACRO_ROWS_HALO_X) + 0.216}]]
   set depth [dbu $width]
   switch $side {
-    west { set x0 [expr {[$box xMin] - $depth}]; set x1 [$box xMin] }
-    east { set x0 [$box xMax]; set x1 [expr {[$box xMax] + $depth}] }
+    west { set x0 [expr {[$box xMin] - $gap - $depth}]; set x1 [expr {[$box xMin] - $gap}] }
+    east { set x0 [expr {[$box xMax] + $gap}]; set x1 [expr {[$box xMax] + $gap + $depth}] }
   }
   set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
   $blockage setMaxDensity $density
