@@ -166,4 +166,29 @@ the weight update      increments below half an LSB were lost,              the 
 Symbols 8 apart count  With both streams dropped instead,       Serious     alignment returns      oos_mismatch, with a
 the regressors as      streams 8 symbols apart stay 8 apart and             within 8 symbols       slip of 8 symbols
 older                  no weight is written again.
+Bank forward register  With ``iss_out`` loaded behind the       Serious     far bank starts at     workload
+loaded from the        ``iss_in`` register, the far bank's                  T + 2 and both gains   (round-trip spread 0)
+``iss_in`` ports       input register holds an operation at                 arrive at T + RT
+                       T + 3, one cycle after the near bank's
+                       delayed start, so its gain arrives one
+                       cycle later (51 against 50).
+Weight SRAM quarters   The forbidden read delta moves from 49   none found  no issue held back,    workload at both
+visited 4 cycles apart to 56 (41 to 48 at ``CMULTS`` = 3).                  interval stays 80 and  ``CMULTS`` values
+(``W_UPD_READ`` 1 to   Bank-interleaved issues are 17, 29, 34,              68
+8)                     46, 51, 63 or at least 80 cycles apart
+                       (multiples of 17 at 3), so neither
+                       forbidden delta falls on an issue.
+Error ring and 24-beat An error is written by T + 27 and read   none found  ring of four words     workload,
+output queue in the    at T + RT, so with issues 17 apart at                suffices, no credit    backpressure
+two-port SRAM          most two wait. A beat write takes two                stall
+                       cycles, so an error waits at most two.
+                       At most five updates hold credit in the
+                       RT + B + 14 cycles until their beat 3 is
+                       taken, which is 20 of the 24 beats.
+APB transfer starts on A setup phase while the ``presetn``      Serious     the transfer is held   apb_reset, with every
+``apb_psel`` alone     release is still in its synchronizer                 in wait states and     reset in every cycle
+                       leaves PENABLE = 1 when the APB logic                then served            of a transfer
+                       leaves reset. A slave that starts only
+                       on PSEL with PENABLE = 0 never starts
+                       it, and PREADY stays 0.
 ====================== ======================================== =========== ====================== ======================

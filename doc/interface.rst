@@ -102,13 +102,13 @@ takes place, and the block does the same on ``m_wgt``. The block never waits
 for TVALID before it raises TREADY.
 
 ``s_reg_tready`` is 1 when the two-entry skid buffer of the issue stage has
-room and the core is out of reset. ``s_obs_tready`` is 1 when the observation
-queue of the weight engine has room and the core is out of reset. Both fall
-when the issue stage cannot issue (its bank busy, no output credit, the issue
-spacing) and the buffers fill. ``m_wgt_tready`` may be held low for any time,
-and no item is lost. The issue stage stops issuing when fewer than 4 beats of
-output credit remain, so the output FIFO never overflows, and back-pressure
-then reaches both input streams.
+room and the core is out of reset. ``s_obs_tready`` is 1 when the two-entry
+observation buffer of the weight engine has room and the core is out of reset.
+Both fall when the issue stage cannot issue (its bank busy, no output credit,
+the issue spacing) and the buffers fill. ``m_wgt_tready`` may be held low for
+any time, and no item is lost. The issue stage stops issuing when fewer than 4
+of the 24 beats of output credit remain, so the output queue never overflows,
+and back-pressure then reaches both input streams.
 
 Each accepted regressor and observation has exactly one outcome. An in-subband
 pair with equal tags is an update and gives one weight packet. An
@@ -149,9 +149,13 @@ Beat   Contents               ``m_wgt_tlast``
 ====== ====================== ==================
 
 Each tap is a complex 16-bit value with F = 13. Packets leave in the order in
-which their pairs were accepted, and they never interleave. The block may
-leave idle cycles between the beats of a packet. An update that restarted its
-context (specification, section 2.2) still sends its unchanged weights.
+which their pairs were accepted, and they never interleave. ``m_wgt_tvalid``
+may be 0 between the beats of a packet, as AXI4-Stream allows, and a sink must
+accept such idle cycles. When the sink does not stall, the beats of a packet
+are offered 4 cycles apart, or 3 to 5 cycles apart where the gain of a later
+update reads its error in between. After a stall, queued beats can follow in
+consecutive cycles. An update that restarted its context (specification,
+section 2.2) still sends its unchanged weights.
 
 Stream order
 ============
@@ -197,11 +201,19 @@ credit full. The table below gives its offsets.
 ====================================================== ================== ==============
 Interval                                               CMULTS = 2         CMULTS = 3
 ====================================================== ================== ==============
-A: handshake H to issue T                              |offset_a|         |offset_a|
+A: handshake H to issue T                              4                  4
 ``ROUND_TRIP``: issue to gain at the weight engine     50                 42
-B: gain to the first beat with ``m_wgt_tvalid`` = 1    |offset_b|         |offset_b|
-H to the first weight beat                             A + 50 + B         A + 42 + B
+B: gain to the first beat with ``m_wgt_tvalid`` = 1    19                 19
+H to the first weight beat (A + ``ROUND_TRIP`` + B)    73                 65
+H to the last weight beat (beat 3)                     85                 77
 ====================================================== ================== ==============
+
+Offset A is made of four registered steps. In cycle H + 1 both heads are in
+their buffers and the pair is evaluated (tag compare, subband and context).
+In H + 2 the group of 16 valid bits that holds the context is looked up, in
+H + 3 the issue is decided, and in H + 4 the issue register holds the
+operation. Offset B is the weight engine's update pass up to the first beat
+(specification, section 3.4).
 
 Under load the time from handshake to issue varies, so the round trip is read
 from the monitors ``RT_BANKb`` instead (specification, section 5). For a
@@ -216,16 +228,19 @@ specification, section 5. This section gives what is seen at the APB ports.
 
 A transfer has a setup phase and an access phase. In the access phase
 ``apb_pready`` stays 0 until the transfer has crossed to the core and its
-acknowledge has returned, which takes a few ``pclk`` cycles depending on the
-phase of the two clocks. ``apb_prdata`` and ``apb_pslverr`` are valid in the
-cycle in which ``apb_pready`` is 1. A master must wait for ``apb_pready`` and
-not count cycles.
+acknowledge has returned. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz a
+transfer takes 5 ``pclk`` cycles, the setup cycle and an access phase with 3
+wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
+which ``apb_pready`` is 1. A master must wait for ``apb_pready`` and not count
+cycles.
 
+A transfer starts on ``apb_psel`` alone, and ``apb_penable`` is not read.
 A write takes effect in the core before ``apb_pready`` rises, and a read
 returns the value that the core held when it served the transfer. A rejected
 write completes with ``apb_pslverr`` = 1 and changes nothing. While the core
-is in reset, a transfer completes without wait states, with ``apb_pslverr`` =
-1 and ``apb_prdata`` = 0, and it has no effect.
+is in reset as seen in ``pclk``, a transfer completes in 2 cycles without wait
+states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and it has no
+effect.
 
 A readout is started by a write to ``READOUT``. ``STATUS[2]`` is 1 until the
 snapshot is complete, and ``STATUS[3]`` is then 1. Software then reads
@@ -285,7 +300,7 @@ Two readouts                                  One at a time. A ``READOUT`` write
                                               is rejected.
 Updates of one context back to back           Each update sees the P and w of the previous one, because
                                               updates of one bank are issued at least the same-bank
-                                              spacing apart (specification, section 3.3).
+                                              spacing apart (specification, section 3.5).
 Context reset with updates in flight          The valid bit clears when the core serves the write. Updates
                                               already issued complete and send their packets. The next
                                               update of the context is fresh (P = D I, w = 0), whatever
@@ -302,9 +317,9 @@ Back-pressure on ``s_reg``                    The source waits, and nothing is l
                                               until their regressors arrive.
 Back-pressure on ``s_obs``                    The source waits, and nothing is lost. Regressors wait in the
                                               skid buffer for their observations.
-Back-pressure on ``m_wgt``                    At most 4 updates beyond the beats taken are in flight.
-                                              Issue stops, then both input streams stall. Packets resume
-                                              in order when TREADY returns.
+Back-pressure on ``m_wgt``                    At most 6 updates (24 beats) beyond the beats taken are in
+                                              flight. Issue stops, then both input streams stall. Packets
+                                              resume in order when TREADY returns.
 Tag mismatch, symbol slip                     Section 6. No pair with different tags is ever issued.
 Change of ``LAMBDA`` or a ``SUBBAND``         The new values apply together when the item that carries the
                                               regressor TLAST leaves the issue stage (issued, consumed or
@@ -318,8 +333,8 @@ Change of ``P_INIT`` with updates in flight   Each update uses the D in force at
                                               keep their P.
 Event and clear of ``STATUS[1]``,             The order is free.
 ``ERR_COUNT`` or ``RT_BANKb`` in one cycle
-APB access while ``rst_n`` is asserted        Completes at once with PSLVERR = 1 and PRDATA = 0, and has
-                                              no effect. A transfer under way when ``rst_n`` falls either
+APB access while ``rst_n`` is asserted        Completes in 2 cycles with PSLVERR = 1 and PRDATA = 0, and
+                                              has no effect. A transfer under way when ``rst_n`` falls either
                                               completes normally or completes with PSLVERR = 1, and the
                                               registers end at their reset values in both cases.
 APB access while ``presetn`` is asserted      ``apb_pready`` stays 0. A transfer under way when ``presetn``
@@ -341,8 +356,8 @@ Port group                   While ``rst_n`` is asserted                While ``
 ``s_obs_tready``
 ``m_wgt_tvalid``             0 from the cycle in which ``rst_n`` falls, unchanged
                              and a packet under way ends without TLAST
-APB                          transfers complete at once with PSLVERR    ``apb_pready`` = 0
-                             = 1
+APB                          transfers complete in 2 cycles with        ``apb_pready`` = 0
+                             PSLVERR = 1
 ============================ ========================================== ==========================================
 
 No stream handshake completes while ``rst_n`` is asserted, because the
@@ -359,8 +374,6 @@ keep completing with PSLVERR = 1 until the release is seen in ``pclk``, 2 or 3
 
 After ``presetn`` rises, a transfer whose setup phase falls in the first cycle
 is held in wait states until the APB logic has left reset, and it is then
-served normally. The registers and the streams are not affected by
-``presetn``.
+served normally, because the transfer starts on ``apb_psel`` alone. The
+registers and the streams are not affected by ``presetn``.
 
-.. |offset_a| replace:: **[A: open]**
-.. |offset_b| replace:: **[B: open]**

@@ -35,27 +35,30 @@ of P further. Section 2 defines the integer arithmetic exactly, and the
 reference model and the RTL must agree with it bit for bit.
 
 The design is built in ASAP7 at 1.0 GHz as three levels, which the table below
-lists.
+lists. The synthesized counts are those of Yosys mapping to the kit's cells,
+before scan insertion, clock tree and hold buffers, at ``CMULTS`` = 2.
 
-============== ================ ====== ======= ================================
-Level          Module           Copies Planned Macros
-                                       cells
-============== ================ ====== ======= ================================
-Top            ``sic_top``      1      10,000  none of its own
-Matrix bank    ``sic_bank``     4      22,000  4 x ``fakeram7_64x256``
-Weight engine  ``sic_weight``   1      20,000  4 x ``fakeram_256x128``,
-                                               1 x ``fakeregfile_64x64``
-============== ================ ====== ======= ================================
+============== ================ ====== ======= =========== ================================
+Level          Module           Copies Planned Synthesized Macros
+                                       cells   cells
+============== ================ ====== ======= =========== ================================
+Top            ``sic_top``      1      10,000  about 5,500 none of its own
+Matrix bank    ``sic_bank``     4      22,000  about       4 x ``fakeram7_64x256``
+                                               37,200
+Weight engine  ``sic_weight``   1      20,000  about       4 x ``fakeram_256x128``,
+                                               23,400      1 x ``fakeregfile_64x64``
+============== ================ ====== ======= =========== ================================
 
 The bank instances are ``u_bank0`` to ``u_bank3`` and the weight engine is
-``u_weight``. The unique logic is 52,000 cells, and the placed total is about
-118,000 cells with 21 macros. The planned sizes include hold and clock-tree
-buffers.
+``u_weight``. The planned unique logic is 52,000 cells, and the planned placed
+total is about 118,000 cells with 21 macros. The planned sizes include hold
+and clock-tree buffers.
 
 The size parameter ``CMULTS`` is the number of complex multipliers in each
-bank engine, 2 or 3. It is set in ``sic_pkg`` after the first synthesis to the
-value whose cell count lies nearest the plan. The RTL builds and meets every
-target at both values, and every schedule in this document is given for both.
+bank engine, 2 or 3. It is set in ``sic_pkg`` to the value whose synthesized
+cell count lies nearest the plan, which is 2. At 3 the synthesized bank is
+about 46,700 cells. The RTL builds at both values, and every schedule in this
+document is given for both.
 
 Context mapping
 ---------------
@@ -116,8 +119,8 @@ steps in order.
    ``s = S >>> 9``.
 
 3. If s < 0, the update is a RESTART. The bank writes P = D I for the context
-   and returns R = 0, and steps 4 to 8 are left out. The bank's update counter
-   (step 8) still advances.
+   and returns pi of step 1 with R = 0, and steps 4 to 8 are left out. The
+   bank's update counter (step 8) still advances.
 
 4. ``den = min(L + s, 2^32 - 1)`` and ``R = recip(den)`` (section 2.3).
 
@@ -149,7 +152,9 @@ steps in order.
 The dither is ``dither(n, m) = bitrev16(n mod 2^16) XOR ((m * 40503) mod
 2^16)``. Here n is the bank's update counter, which counts the UPDATE
 operations that the bank has started since the core reset, RESTART updates
-included, so that the first update uses n = 0. A readout does not advance it.
+included, so that the first update uses n = 0. The counter steps at the
+update's write-back of P, which is the same count because the updates of one
+bank never overlap. A readout does not advance it.
 The dither spreads the rounding of step 8 evenly over one LSB, so small
 entries can still grow over many updates.
 
@@ -192,9 +197,10 @@ if the echoed fresh flag is set.
 
 Every sum is exact, and each part is rounded and saturated alone. The dither is
 the function of section 2.2. Here n is the weight engine's update counter,
-which counts the UPDATE operations since the core reset (the first uses
-n = 0), and m = 16j + 2i for the real part and 16j + 2i + 1 for the imaginary
-part. With R = 0 (a RESTART) every U_j is 0, and because the dither term is
+which counts the gains that the weight engine has processed since the core
+reset, RESTART updates included (the first uses n = 0). It steps after the
+last beat of an update is queued. m = 16j + 2i for the real part and
+16j + 2i + 1 for the imaginary part. With R = 0 (a RESTART) every U_j is 0, and because the dither term is
 below 2^19, w is unchanged. It is still written back and sent.
 Every update sends its new weights on ``m_wgt`` as four beats.
 
@@ -238,14 +244,14 @@ The stage issues at most one operation in a cycle, in arrival order. Issue
 cycle T is the cycle in which the top's issue register holds the operation. An
 UPDATE of the head pair is issued when all of the following hold:
 
-- the context's bank is ready (section 3.3),
+- the context's bank is ready (section 3.5),
 - at least 4 beats of output credit remain,
 - at least ``MIN_ISSUE_GAP`` = 17 cycles have passed since the last issue of
   any operation,
-- the cycle is not a forbidden delta after an earlier update (section 3.3).
+- the cycle is not a forbidden delta after an earlier update (section 3.5).
 
-Output credit starts at ``OUT_FIFO_BEATS`` = 16. Each UPDATE takes 4 and each
-beat taken by the sink returns 1, so the weight engine's output FIFO can always
+Output credit starts at ``OUT_FIFO_BEATS`` = 24. Each UPDATE takes 4 and each
+beat taken by the sink returns 1, so the weight engine's output queue can always
 hold the beats of every update in flight.
 
 A readout, one at a time, is issued as a READ_P operation to the context's bank
@@ -253,7 +259,10 @@ or a READ_W operation to the weight engine, when the context's bank is ready.
 It has priority over the head pair in the same cycle and obeys the same issue
 spacing. An out-of-subband pair and an observation dropped by
 resynchronisation are issued as DROP_OBS to the weight engine, which pops the
-head observation. DROP_OBS also takes an issue slot.
+head observation. DROP_OBS also takes an issue slot and keeps the 17-cycle
+spacing, but it needs neither a ready bank nor credit. Regressors dropped by
+resynchronisation leave the skid buffer's head at one a cycle and take no
+issue slot.
 
 Buses and crossbar
 ------------------
@@ -282,9 +291,11 @@ applied at its issue, and no configuration wire enters a bank.
 
 Each bank has two straps that the top ties. ``bank_id[1:0]`` is compared with
 the bank field of the issue, and ``far`` is 1 on ``u_bank0`` and ``u_bank3``.
-A bank registers ``iss_in_*`` at its inner edge, uses an operation addressed
-to it, and forwards every operation on ``iss_out_*`` from a register at its
-outer edge. A near bank's ``ret_out_*`` register takes its own result, or in
+A bank registers ``iss_in_*`` at its inner edge and uses an operation
+addressed to it. It forwards every operation on ``iss_out_*`` from a register
+at its outer edge, which is loaded from the ``iss_in_*`` ports in parallel
+with the input register, so the far bank's input register holds an operation
+one cycle after the near bank's. A near bank's ``ret_out_*`` register takes its own result, or in
 any other cycle the ``ret_in_*`` port, which comes combinationally from the
 far bank's ``ret_out_*`` register. The far banks leave ``iss_out_*`` open and
 get ``ret_in_*`` tied to 0. The two near banks' ``ret_out_*`` buses meet at the
@@ -310,10 +321,11 @@ Constant                Meaning                                             CMUL
 ``READP_BUSY``          ``BANK_LAT + 1``, cycles a READ_P keeps its bank     47         39
                         busy
 ``ROUND_TRIP``          ``BANK_LAT + 4``, issue to the gain input register   50         42
-``W_ERR_READ``          issue to the w read of the error pass                2          2
-``W_UPD_READ``          gain register to the w read of the update pass       1          1
-``W_WRITE``             gain register to the w write                         14         14
-``OUT_FIFO_BEATS``      output FIFO depth in beats                           16         16
+``W_ERR_READ``          issue to the w read of quarter 0, error pass         2          2
+``W_UPD_READ``          gain register to the w read of quarter 0, update     8          8
+                        pass
+``W_WRITE``             gain register to the w write of quarter 0            14         14
+``OUT_FIFO_BEATS``      output queue depth in beats                         24         24
 ``MIN_ISSUE_GAP``       least spacing of any two issues                      17         17
 ======================= =================================================== ========== ==========
 
@@ -326,38 +338,81 @@ their result to the gain input register at the same cycle.
 Event                                              Cycle                     CMULTS = 2 CMULTS = 3
 ================================================== ========================= ========== ==========
 Issue register holds the operation                 T                         T          T
-Near bank ``iss_in`` register, weight ``wiss``     T + 1                     T + 1      T + 1
-register
-Near bank ``iss_out`` register, far bank           T + 2                     T + 2      T + 2
-``iss_in`` register (far bank start)
-w read of the error pass                           T + ``W_ERR_READ``        T + 2      T + 2
+Near bank ``iss_in`` and ``iss_out`` registers,    T + 1                     T + 1      T + 1
+weight engine ``wiss`` register
+Far bank ``iss_in`` register (far bank start)      T + 2                     T + 2      T + 2
+w read of the error pass, quarter 0                T + ``W_ERR_READ``        T + 2      T + 2
 Near bank start                                    T + 3                     T + 3      T + 3
 Far bank ``ret_out`` register                      T + 2 + ``BANK_LAT``      T + 48     T + 40
 Near bank ``ret_out`` register (either result)     T + 3 + ``BANK_LAT``      T + 49     T + 41
-Weight engine gain input register                  T + ``ROUND_TRIP``        T + 50     T + 42
-w read of the update pass                          T + RT + ``W_UPD_READ``   T + 51     T + 43
-w write                                            T + RT + ``W_WRITE``      T + 64     T + 56
-First weight beat offered on ``m_wgt``             T + RT + B                T + 50 + B T + 42 + B
+Weight engine gain input register                  T + RT                    T + 50     T + 42
+w read of the update pass, quarter 0               T + RT + ``W_UPD_READ``   T + 58     T + 50
+w write, quarter 0                                 T + RT + ``W_WRITE``      T + 64     T + 56
+First weight beat offered on ``m_wgt``             T + RT + 19               T + 69     T + 61
 Bank write-back of P                               S + ``BANK_BUSY`` - 1     S + 79     S + 65
 ================================================== ========================= ========== ==========
 
-RT stands for ``ROUND_TRIP``. The offset B from the gain to the first weight
-beat is given in the interface specification, section 4. Inside
-``BANK_LAT`` the engine reads all four SRAMs of the context in one cycle and
-unpacks the 36 entries into a 1024-bit P register. Each of the ``CMULTS``
-complex multiply-accumulate units forms pi for its own group of rows, and the
-x^H pi terms are summed as rows complete, so that only the last rows' terms
-follow the last product. Lambda is added and the reciprocal takes 5 cycles.
-The units then form the new triangle, which is written in one cycle. Each SRAM
-is accessed twice in an update (read and write-back), and its clock is gated
-in between.
+RT stands for ``ROUND_TRIP``. Inside ``BANK_LAT`` the engine reads all four
+SRAMs of the context in one cycle and unpacks the 36 entries into a 1024-bit
+P register. Each of the ``CMULTS`` complex multiply-accumulate units forms pi
+for its own group of rows, and the x^H pi terms are summed as rows complete,
+so that only the last rows' terms follow the last product. Lambda is added and
+the reciprocal takes 5 cycles. The units then form the new triangle, which is
+written in one cycle. Each SRAM is accessed twice in an update (read and
+write-back), and its clock is gated in between.
 
 A READ_P reads the four SRAMs of the context in one cycle, or gives D I if it
 is fresh, and returns beats 0 to 3 in cycles T + RT to T + RT + 3, so that the
-weight engine fills a 1024-bit snapshot in one piece. A READ_W copies w from
-the weight SRAMs into the same snapshot.
+weight engine fills a 1024-bit snapshot in one piece. The P register holds
+the readout until its last beat has left, which is why ``READP_BUSY`` is
+``BANK_LAT`` + 1. A READ_W copies w from the weight SRAMs into the same
+snapshot.
 
-The issue rules follow from the schedule, as the table below shows. The
+Weight engine schedule
+----------------------
+
+The weight engine runs two passes for each update, the error pass at issue
+and the update pass at the gain. Each pass forms one complex product a cycle
+from three real products, and the update pass has its own scale multiplier
+for R conj(e), so the passes of different updates never share a multiplier.
+Every pass visits weight SRAM quarter q 4q cycles after quarter 0, so two
+passes can meet on one SRAM only if they meet on quarter 0. The table below
+gives the schedule of one UPDATE, with G = T + RT the cycle of its gain
+register.
+
+================================================== =============================
+Event                                              Cycle
+================================================== =============================
+Operation registered, head observation popped into T + 1
+the d register
+w quarter q read for the error pass (or a READ_W)  T + 2 + 4q
+Error pass, chain 0 taps 0 to 7 then chain 1       T + 4 to T + 19
+e_0 ready, READ_W snapshot complete (``rd_done``)  T + 16
+e_1 ready                                          T + 24
+Both errors written to the error ring              T + 25 to T + 27
+Gain register holds the GAIN, error read back      G
+``gain_seen`` to the top                           G + 1
+Scale multiplier forms U_0 and U_1                 G + 1 to G + 8
+w quarter q read for the update pass               G + 8 + 4q
+Update pass, chain 0 taps 0 to 7 then chain 1      G + 7 to G + 22
+New quarter q written and queued as beat q         G + 14 + 4q
+Beat 0 valid on ``m_wgt`` (isolated update)        G + 19
+READ_P snapshot complete (``rd_done``)             G + 4
+================================================== =============================
+
+The two-port SRAM holds the output queue in words 0 to 47, as 24 beats of two
+64-bit words, and a ring of four errors in words 48 to 51. A beat is written
+in two cycles and read in two, so queued beats leave at most one in 3 cycles,
+and an isolated update's beats leave 4 cycles apart as they are queued. An
+error waits for a write cycle that no beat uses, at most two cycles. At most
+two errors wait at a time, because each is written by T + 27 and read at
+T + RT and issues are at least 17 cycles apart. The gain's error read takes
+the read port ahead of the queue, which can delay one beat by a cycle.
+
+Issue rules
+-----------
+
+The issue rules follow from the schedules, as the table below shows. The
 forbidden deltas keep the error-pass read of a new operation off the cycles in
 which the single-port weight SRAMs serve an earlier update.
 
@@ -367,14 +422,18 @@ Rule                                                Value                       
 Same-bank spacing of two updates                    max(``BANK_BUSY``, RT + ``W_WRITE`` -        80         66
                                                     ``W_ERR_READ`` + 1)
 Spacing after a READ_P to the same bank             ``READP_BUSY``                               47         39
-Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         49         41
+Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         56         48
 Forbidden delta (w write)                           RT + ``W_WRITE`` - ``W_ERR_READ``            62         54
 =================================================== ============================================ ========== ==========
 
-A bank is ready when the same-bank spacing has passed since its last update.
-In bank-interleaved order neither forbidden delta ever falls on an issue,
-because issues then lie at multiples of 17 cycles, or at the offsets 0, 17,
-34 and 51 in every 80 cycles.
+A bank is ready when the same-bank spacing has passed since its last update,
+and ``READP_BUSY`` cycles after a READ_P. The forbidden deltas count from
+earlier UPDATE operations and hold back an UPDATE or a READ_W, which read w at
+T + ``W_ERR_READ``. READ_P and DROP_OBS do not read w and are not subject to
+them. In bank-interleaved order neither forbidden delta falls on an issue. At
+``CMULTS`` = 2 the issues lie at the offsets 0, 17, 34 and 51 in every 80
+cycles, so two issues are 17, 29, 34, 46, 51, 63 or at least 80 cycles apart,
+and at 3 they lie at multiples of 17 cycles.
 
 Latency and throughput
 ======================
@@ -383,16 +442,16 @@ Round trip
 ----------
 
 The round trip from issue to the gain at the weight engine is at most 56
-cycles, the same for every bank, and at most 64 because the error delay SRAM
-holds 64 slots. The table below is the budget for a far bank, with the steps
-of ``BANK_LAT`` as the engine schedules them. With ``CMULTS`` units, each unit
-holds SLOTS = ceil(8 / ``CMULTS``) rows (4 or 3), and a row takes 8 product
-cycles.
+cycles and the same for every bank. The table below is the budget for a far
+bank, with the steps of ``BANK_LAT`` as the engine schedules them. With
+``CMULTS`` units, each unit holds SLOTS = ceil(8 / ``CMULTS``) rows (4 or 3),
+and a row takes 8 product cycles.
 
 =================================================== ========== ==========
 Step                                                CMULTS = 2 CMULTS = 3
 =================================================== ========== ==========
-Issue register to near bank ``iss_in`` register     1          1
+Issue register to near bank ``iss_in`` and          1          1
+``iss_out`` registers
 Near bank ``iss_out`` to far bank ``iss_in``        1          1
 SRAM read and unpack into the P register            2          2
 Products of the rows before each unit's last,       24         16
@@ -418,25 +477,30 @@ A symbol of 35.7 us is 35,700 cycles and carries 1536 updates, which is 384
 for each bank. In bank-interleaved order the four banks are issued in turn
 17 cycles apart, so each bank sees one update every
 max(same-bank spacing, 4 x 17) cycles. The table below gives the resulting
-figures, with A (regressor handshake to issue) and B (gain to first weight
-beat) as in the interface specification, section 4.
+figures.
 
 =================================================== ================== ==================
 Figure                                              CMULTS = 2         CMULTS = 3
 =================================================== ================== ==================
 Update interval of one bank (goal at most 90)       80                 68
 Last issue after the first                          30,691             26,095
-Last weight beat after the first regressor          30,744 + A + B     26,140 + A + B
+Last weight beat after the first regressor          30,776             26,172
 handshake
-Margin to 35,700 cycles                             4,956 - A - B      9,560 - A - B
+Margin to 35,700 cycles                             4,924              9,528
 =================================================== ================== ==================
 
 At ``CMULTS`` = 2 the bank sets the interval (80 against the 68 of four issue
 slots), and at 3 the issue spacing of the weight engine sets it. The last issue
-is the 384th update of bank 3, at 3 x 17 + 383 x interval. The output credit
-does not slow this order as long as the first update's four beats are taken
-before the bank's next issue, which holds when RT + B + 5 is at most the
-interval (B at most 25 at ``CMULTS`` = 2 and at most 21 at 3).
+is the 384th update of bank 3, at 3 x 17 + 383 x interval. The first issue
+follows the first handshake by A = 4 cycles, and the last beat (beat 3) follows
+the last issue by RT + B + 12 cycles, with B = 19 (interface specification,
+section 4).
+
+An update holds its 4 beats of credit from its issue until the cycle after
+its beat 3 is taken, which is RT + B + 14 cycles when the sink does not stall
+(83 at ``CMULTS`` = 2 and 75 at 3). In bank-interleaved order at most five
+updates fall in that time, so at most 20 of the 24 beats are held and the
+credit never delays an issue.
 
 The figures assume that every item lies in a subband and that neither source
 nor sink stalls. Ascending subcarrier order is handled correctly but slowly, as
@@ -445,22 +509,35 @@ the interface specification (section 3) states.
 Bench figures
 -------------
 
-The sustained-workload run prints the figures below, which the top's locked
-limits hold as goals.
+The top-level bench prints the figures below, which the top's locked limits
+hold as goals. The measured values are from the bench's workload run (one
+symbol of 1536 updates in bank-interleaved order), its isolated run and its
+ascending run, at ``CMULTS`` = 2.
 
-============================== ============================================================= ==========
-Figure                         Meaning                                                       Goal
-============================== ============================================================= ==========
-``update_interval_cycles``     mean cycles between issues to one bank, worst bank            at most 90
-``symbol_cycles``              first regressor handshake to last weight beat of one symbol   at most
-                                                                                             35,700
-``round_trip_cycles``          longest issue-to-gain latency of any bank                     at most 56
-``round_trip_spread_cycles``   longest minus shortest issue-to-gain latency over all banks   0
-============================== ============================================================= ==========
+==================================== ================================================= ========== ========
+Figure                               Meaning                                           Goal       Measured
+==================================== ================================================= ========== ========
+``update_interval_cycles``           mean cycles between issues to one bank, worst     at most 90 80
+                                     bank, rounded up
+``symbol_cycles``                    first regressor handshake to last weight beat of  at most    30,791
+                                     one symbol                                        35,700
+``round_trip_cycles``                longest issue-to-gain latency of any bank         at most 56 50
+``round_trip_spread_cycles``         longest minus shortest issue-to-gain latency over 0          0
+                                     all banks
+``isolated_offset_cycles``           handshake to first weight beat of an isolated     A + RT + B 73
+                                     update
+``ascending_update_interval_cycles`` as ``update_interval_cycles``, ascending order    none       220
+``ascending_symbol_cycles``          as ``symbol_cycles``, 72 updates (12 RBs) in      none       5,087
+                                     ascending order
+==================================== ================================================= ========== ========
+
+The measured symbol is 15 cycles longer than the 30,776 computed above, and
+the ascending case takes about 424 cycles for each RB against the 417 of the
+interface specification (section 3).
 
 The issue cycle is not visible at the ports under load, so the two round-trip
 figures come from the round-trip monitors (``RT_BANKb``), which the bench reads
-at the end of the run. The isolated-update run ties the monitors to the ports
+at the end of the run. The isolated run ties the monitors to the ports
 through the fixed offsets A and B.
 
 Registers
@@ -491,7 +568,7 @@ Address   Name           Access    Reset        Fields
                          clears
 0x030+4b  ``RT_BANKb``   RO        0x00000000   [7:0] shortest, [15:8] longest issue-to-gain
                                                 latency of bank b = 0 to 3, [31] seen since clear
-0x080+4k  ``READ_DATA``  RO        undefined    word k = 0 to 31 of the readout snapshot
+0x080+4k  ``READ_DATA``  RO        0x00000000   word k = 0 to 31 of the readout snapshot
 ========= ============== ========= ============ =====================================================
 
 The reset value of ``LAMBDA`` is lambda = 0.99001 and that of ``P_INIT`` is
@@ -515,8 +592,9 @@ Register           Write rejected when
 any address        it is not in the map, or ``apb_paddr[1:0]`` is not 0
 ================== ==============================================================
 
-A read of an address outside the map, or of a write-only register
-(``CTX_RESET``, ``RT_CLEAR``), gives PSLVERR = 1 with data 0.
+A rejected read gives PSLVERR = 1 with data 0. A read is rejected at an
+address outside the map, at an address with ``apb_paddr[1:0]`` not 0, and at
+the write-only registers ``CTX_RESET`` and ``RT_CLEAR``.
 
 Shadow registers read back the last written value. ``LAMBDA`` and the two
 ``SUBBAND`` registers copy to their active values together when the item that
@@ -529,8 +607,8 @@ context, or all 256 bits when [8] is set, so the next issue of it is fresh.
 A ``READOUT`` write sets ``STATUS[2]`` and clears ``STATUS[3]``. When the
 snapshot is complete, ``STATUS[2]`` clears and ``STATUS[3]`` sets. For P, word
 k is bits [32k+31:32k] of the packed 1024 bits. For w, words 0 to 15 are the
-taps in packing order and words 16 to 31 read 0. ``READ_DATA`` is undefined
-before the first readout after a core reset and while a readout is busy.
+taps in packing order and words 16 to 31 read 0. ``READ_DATA`` reads 0 after
+a core reset and is undefined while a readout is busy.
 
 A round-trip monitor records the latency from the issue of an UPDATE to its
 gain at the weight engine, which is ``ROUND_TRIP`` for every bank when the
@@ -565,10 +643,10 @@ Reset        Effect
 ============ ===========================================================================
 ``rst_n``    All core state returns to reset. Both subbands are empty, ``LAMBDA`` and
              ``P_INIT`` return to their reset values, every valid bit is 0, the skid
-             buffer, observation queue and output FIFO are empty, operations in flight are
+             buffer, observation buffer and output queue are empty, operations in flight are
              abandoned, the update counters are 0 and ``STATUS[0]`` is set. A weight
              packet under way ends without TLAST. The APB half of the crossing is cleared,
-             and APB transfers complete at once with PSLVERR = 1 while the core is in
+             and APB transfers complete in 2 cycles with PSLVERR = 1 while the core is in
              reset as seen in ``pclk``. After release, both streams drop items up to and
              including their next TLAST.
 ``presetn``  The APB half of the crossing is idle and the core half is cleared. The
@@ -773,8 +851,8 @@ Weight engine
 
 The weight engine's four 84 um tall SRAMs stand in two mirrored pairs around
 its datapath (2 x 33.44 um), and the delay SRAM stands beside the error logic.
-The remaining 16 um of height and 103 um of width hold the datapath, the
-snapshot buffer and the output FIFO. The bus inputs (``wiss_*`` and the two
+The remaining 16 um of height and 103 um of width hold the datapath and the
+snapshot buffer. The bus inputs (``wiss_*`` and the two
 ``ret_*`` buses, 872 bits) and the signals to the top are on its north edge,
 and the stream ports on its south edge. SRAMs keep R0 or MY, so their M4 pins
 stay on a vertical edge.
@@ -891,12 +969,14 @@ fakeram7_64x256     ``sic_sram_64x256``     33.25 x 46.80  a quarter of P for 64
                                                            bank contexts
 fakeram_256x128     ``sic_sram_256x128``    16.72 x 84.00  a quarter of w for 256    4 in the
                                                            contexts                  weight engine
-fakeregfile_64x64   ``sic_sram_2p_64x64``   8.36 x 28.00   a priori error delay      1 in the
-                                                           line, two-port            weight engine
+fakeregfile_64x64   ``sic_sram_2p_64x64``   8.36 x 28.00   a priori error ring and   1 in the
+                                                           output queue, two-port    weight engine
 =================== ======================= ============== ========================= ==============
 
-The delay SRAM is written with e (64 bits) at the issue slot, whose address is
-a free-running slot counter, and read at the gain one round trip later.
+The two-port SRAM holds a ring of four a priori errors (64 bits each, words
+48 to 51) between the error pass and the gain, and the output queue of 24
+beats (words 0 to 47), as section 3.4 describes. The observations wait in a
+two-entry buffer of flops, since the error is formed at issue.
 
 Changes against the plan
 ========================
@@ -925,7 +1005,12 @@ Dithered rounding of the weight     rounding to nearest                  Increme
 update (section 2.4)                                                     weights stopped short of a new leakage channel
                                                                          under one-layer traffic.
 Own multipliers for the error pass  two multipliers shared by both       Passes of different updates never compete for a
-and the update pass                 passes in 33 product slots           multiplier.
+and the update pass, each forming   passes in 33 product slots           multiplier. The quarters 4 cycles apart leave
+one complex product a cycle, with                                        one complex product a cycle in each pass, and
+w quarters visited 4 cycles apart                                        ``W_UPD_READ`` becomes 8.
+Error ring of four words and        error delay of 64 slots addressed    About 3,000 fewer cells than a queue of 16 beats
+output queue of 24 beats in the     by a free-running slot counter,      in flops, and the credit no longer delays the
+two-port SRAM                       output queue in flops                bank-interleaved order.
 Seven scan chains, one for each     partition chains joined with         No chain crosses a clock domain or a level, and
 level and clock domain              lockup latches                       each chain can be shifted alone.
 =================================== ==================================== ==================================================
