@@ -220,7 +220,7 @@ foreach {clock index} $::env(SIC_SCAN_CHAINS) {
   while {$length <= $scan_flops} {
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$iterm getInst] getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
         set next [$iterm getInst]
       }
     }
