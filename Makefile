@@ -6,6 +6,9 @@
 SHELL := /bin/bash
 BUILD := build
 
+# The system interpreter, so that builds need no user environment
+PYTHON ?= /usr/bin/python3
+
 .PHONY: all model bench flow signoff clean
 
 all: flow
@@ -13,3 +16,25 @@ all: flow
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-signoff ci-signoff-sic_top ci-signoff-sic_bank ci-signoff-sic_weight
+
+# The committed cases must be exactly what the model writes.
+ci-model: model
+	git diff --exit-code --stat tests/cases
+
+ci-signoff-sic_top:
+	signoff run signoff/sic_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci_sic_top -j 4
+
+ci-signoff-sic_bank ci-signoff-sic_weight: ci-signoff-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci_$* -j 3
+
+ci-signoff: ci-signoff-sic_top ci-signoff-sic_bank ci-signoff-sic_weight
+
+ci: ci-model ci-signoff ci-flow

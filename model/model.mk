@@ -3,7 +3,7 @@
 # Reference model cases and convergence check
 # ============================================================
 
-MODEL_PYTHON := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 MKL_NUM_THREADS=1 python3
+MODEL_PYTHON := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 MKL_NUM_THREADS=1 $(PYTHON)
 MODEL_BUILD  := $(BUILD)/model
 
 .PHONY: model-cases model-converge
