@@ -72,6 +72,20 @@ module sic_bank (
   end
 
   // ------------------------------------------------------------
+  // Strap registers
+  // ------------------------------------------------------------
+
+  // The straps are static, but their ports carry the bus input budget,
+  // which the start and SRAM address paths cannot afford.
+  logic [1:0] bank_id_q;
+  logic       far_q;
+
+  always_ff @(posedge clk) begin
+    bank_id_q <= bank_id;
+    far_q     <= far;
+  end
+
+  // ------------------------------------------------------------
   // Issue input register
   // ------------------------------------------------------------
 
@@ -142,7 +156,7 @@ module sic_bank (
 
   logic own;
 
-  assign own = issue_valid_q && (issue_bank_q == bank_id) && ((issue_op_q == OP_UPDATE) || (issue_op_q == OP_READ_P));
+  assign own = issue_valid_q && (issue_bank_q == bank_id_q) && ((issue_op_q == OP_UPDATE) || (issue_op_q == OP_READ_P));
 
   // The operation register is loaded at the input register's cycle in
   // both banks; a near bank starts two cycles later, and the top never
@@ -178,7 +192,7 @@ module sic_bank (
     if (!reset_n_q) begin
       delay_q <= 2'b00;
     end else begin
-      delay_q <= {delay_q[0], own && !far};
+      delay_q <= {delay_q[0], own && !far_q};
     end
   end
 
@@ -188,7 +202,7 @@ module sic_bank (
   logic       start_fresh;
 
   always_comb begin
-    if (far) begin
+    if (far_q) begin
       start       = own;
       start_read  = (issue_op_q == OP_READ_P);
       start_bctx  = issue_bctx_q;
@@ -216,7 +230,7 @@ module sic_bank (
     .clk          (clk),
     .rst_n        (reset_n_q),
     .test_en      (test_en),
-    .bank_id      (bank_id),
+    .bank_id      (bank_id_q),
     .start        (start),
     .start_read   (start_read),
     .start_bctx   (start_bctx),

@@ -42,6 +42,7 @@ module sic_bank_cmac #(
   output logic                        g_valid,
   output logic                        g_final,
   output logic [47:0]                 g_value,
+  output logic [2:0]                  g_row,
   output logic [2:0]                  out_row
 );
 
@@ -130,19 +131,97 @@ module sic_bank_cmac #(
   end
 
   // ------------------------------------------------------------
-  // Multiply
+  // Partial products
   // ------------------------------------------------------------
+
+  // Each 24x16 product is split into the 16 high and the 8 low bits of
+  // the 24-bit operand, registered here and joined in the next stage.
+  logic signed [3:0][15:0] a_high;
+  logic signed [3:0][8:0]  a_low;
+  logic signed [3:0][15:0] b_lane;
+
+  always_comb begin
+    a_high[0] = a_re_q[23:8];
+    a_high[1] = a_im_q[23:8];
+    a_high[2] = a_re_q[23:8];
+    a_high[3] = a_im_q[23:8];
+    a_low[0]  = {1'b0, a_re_q[7:0]};
+    a_low[1]  = {1'b0, a_im_q[7:0]};
+    a_low[2]  = {1'b0, a_re_q[7:0]};
+    a_low[3]  = {1'b0, a_im_q[7:0]};
+    b_lane[0] = b_re_q;
+    b_lane[1] = b_im_q;
+    b_lane[2] = b_im_q;
+    b_lane[3] = b_re_q;
+  end
+
+  logic signed [31:0] high_q [4];
+  logic signed [24:0] low_q  [4];
+  logic [31:0]        old_h_q;
+  logic [15:0]        dither_re_h_q;
+  logic [15:0]        dither_im_h_q;
+  logic [1:0]         mode_h_q;
+  logic               use_c_h_q;
+  logic               conj_h_q;
+  logic               first_h_q;
+  logic               last_h_q;
+  logic               diag_h_q;
+  logic [2:0]         row_h_q;
+  logic [5:0]         entry_h_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      high_q[k] <= signed'(a_high[k]) * signed'(b_lane[k]);
+      low_q[k]  <= signed'(a_low[k]) * signed'(b_lane[k]);
+    end
+    old_h_q       <= old_f_q;
+    dither_re_h_q <= dither_re_f_q;
+    dither_im_h_q <= dither_im_f_q;
+    mode_h_q      <= mode_f_q;
+    use_c_h_q     <= use_c_f_q;
+    conj_h_q      <= conj_f_q;
+    first_h_q     <= first_f_q;
+    last_h_q      <= last_f_q;
+    diag_h_q      <= diag_f_q;
+    row_h_q       <= row_f_q;
+    entry_h_q     <= entry_f_q;
+  end
+
+  // ------------------------------------------------------------
+  // Products
+  // ------------------------------------------------------------
+
+  // A product that the combine subtracts is stored inverted, and the
+  // combine adds the missing 1 as its carry. Triangle mode stores
+  // ~(m0 + m1) for the real part, the accumulate stage supplies the 1.
+  logic invert_m0;
+  logic invert_m1;
+  logic invert_m3;
+
+  assign invert_m0 = (mode_h_q == MODE_TRIANGLE);
+  assign invert_m1 = (mode_h_q == MODE_TRIANGLE) || ((mode_h_q == MODE_PRODUCT) && !conj_h_q);
+  assign invert_m3 = (mode_h_q == MODE_TRIANGLE) || ((mode_h_q == MODE_PRODUCT) && conj_h_q);
+
+  logic signed [39:0] product [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      product[k] = (40'(high_q[k]) <<< 8) + 40'(low_q[k]);
+    end
+  end
 
   logic signed [39:0] m0_q;
   logic signed [39:0] m1_q;
   logic signed [39:0] m2_q;
   logic signed [39:0] m3_q;
+  logic               gain_m_q;
+  logic               carry_re_m_q;
+  logic               carry_im_m_q;
   logic [31:0]        old_m_q;
   logic [15:0]        dither_re_m_q;
   logic [15:0]        dither_im_m_q;
   logic [1:0]         mode_m_q;
   logic               use_c_m_q;
-  logic               conj_m_q;
   logic               first_m_q;
   logic               last_m_q;
   logic               diag_m_q;
@@ -150,21 +229,23 @@ module sic_bank_cmac #(
   logic [5:0]         entry_m_q;
 
   always_ff @(posedge clk) begin
-    m0_q          <= a_re_q * b_re_q;
-    m1_q          <= a_im_q * b_im_q;
-    m2_q          <= a_re_q * b_im_q;
-    m3_q          <= a_im_q * b_re_q;
-    old_m_q       <= old_f_q;
-    dither_re_m_q <= dither_re_f_q;
-    dither_im_m_q <= dither_im_f_q;
-    mode_m_q      <= mode_f_q;
-    use_c_m_q     <= use_c_f_q;
-    conj_m_q      <= conj_f_q;
-    first_m_q     <= first_f_q;
-    last_m_q      <= last_f_q;
-    diag_m_q      <= diag_f_q;
-    row_m_q       <= row_f_q;
-    entry_m_q     <= entry_f_q;
+    m0_q          <= invert_m0 ? ~product[0] : product[0];
+    m1_q          <= invert_m1 ? ~product[1] : product[1];
+    m2_q          <= product[2];
+    m3_q          <= invert_m3 ? ~product[3] : product[3];
+    gain_m_q      <= (mode_h_q == MODE_GAIN);
+    carry_re_m_q  <= invert_m1;
+    carry_im_m_q  <= invert_m3;
+    old_m_q       <= old_h_q;
+    dither_re_m_q <= dither_re_h_q;
+    dither_im_m_q <= dither_im_h_q;
+    mode_m_q      <= mode_h_q;
+    use_c_m_q     <= use_c_h_q;
+    first_m_q     <= first_h_q;
+    last_m_q      <= last_h_q;
+    diag_m_q      <= diag_h_q;
+    row_m_q       <= row_h_q;
+    entry_m_q     <= entry_h_q;
   end
 
   // ------------------------------------------------------------
@@ -172,27 +253,23 @@ module sic_bank_cmac #(
   // ------------------------------------------------------------
 
   // Product mode: re = m0 -+ m1, im = m2 +- m3 (conjugated entry flips).
-  // Triangle mode: re = Re(G conj(pi)), im = -Im(G conj(pi)).
+  // Triangle mode: re = ~Re(G conj(pi)), im = -Im(G conj(pi)).
   // Gain mode: the two halves of the 33-bit scale are joined.
   logic signed [48:0] re_addend;
   logic signed [48:0] im_addend;
-  logic               re_negate;
-  logic               im_negate;
   logic signed [48:0] combine_re;
   logic signed [48:0] combine_im;
 
   always_comb begin
-    if (mode_m_q == MODE_GAIN) begin
+    if (gain_m_q) begin
       re_addend = 49'(m3_q) <<< 23;
       im_addend = 49'(m1_q) <<< 23;
     end else begin
       re_addend = 49'(m1_q);
       im_addend = 49'(m3_q);
     end
-    re_negate  = (mode_m_q == MODE_PRODUCT) && !conj_m_q;
-    im_negate  = (mode_m_q == MODE_TRIANGLE) || ((mode_m_q == MODE_PRODUCT) && conj_m_q);
-    combine_re = 49'(m0_q) + (re_negate ? ~re_addend : re_addend) + 49'(re_negate);
-    combine_im = 49'(m2_q) + (im_negate ? ~im_addend : im_addend) + 49'(im_negate);
+    combine_re = 49'(m0_q) + re_addend + 49'(carry_re_m_q);
+    combine_im = 49'(m2_q) + im_addend + 49'(carry_im_m_q);
   end
 
   logic signed [48:0] combine_re_q;
@@ -200,7 +277,9 @@ module sic_bank_cmac #(
   logic [31:0]        old_c_q;
   logic [15:0]        dither_re_c_q;
   logic [15:0]        dither_im_c_q;
-  logic [1:0]         mode_c_q;
+  logic               triangle_c_q;
+  logic               gain_c_q;
+  logic               product_c_q;
   logic               use_c_c_q;
   logic               first_c_q;
   logic               last_c_q;
@@ -214,7 +293,9 @@ module sic_bank_cmac #(
     old_c_q       <= old_m_q;
     dither_re_c_q <= dither_re_m_q;
     dither_im_c_q <= dither_im_m_q;
-    mode_c_q      <= mode_m_q;
+    triangle_c_q  <= (mode_m_q == MODE_TRIANGLE);
+    gain_c_q      <= (mode_m_q == MODE_GAIN);
+    product_c_q   <= (mode_m_q == MODE_PRODUCT);
     use_c_c_q     <= use_c_m_q;
     first_c_q     <= first_m_q;
     last_c_q      <= last_m_q;
@@ -224,7 +305,51 @@ module sic_bank_cmac #(
   end
 
   // ------------------------------------------------------------
-  // Accumulate, subtract and round
+  // Accumulate and subtract
+  // ------------------------------------------------------------
+
+  // The sum register is the row accumulator: the columns of a row are
+  // fetched in consecutive cycles. A new row starts from 2^12, the
+  // rounding offset of the >>> 13. A triangle entry starts from
+  // (P << 18) + (dither << 2), plus 1 for the inverted real product.
+  logic signed [41:0] sum_re_q;
+  logic signed [41:0] sum_im_q;
+  logic signed [41:0] base_re;
+  logic signed [41:0] base_im;
+
+  always_comb begin
+    if (triangle_c_q) begin
+      base_re = 42'(signed'({old_c_q[15:0], dither_re_c_q, 2'b01}));
+      base_im = 42'(signed'({old_c_q[31:16], dither_im_c_q, 2'b00}));
+    end else if (first_c_q) begin
+      base_re = 42'sd4096;
+      base_im = 42'sd4096;
+    end else begin
+      base_re = sum_re_q;
+      base_im = sum_im_q;
+    end
+  end
+
+  logic       triangle_s_q;
+  logic       product_s_q;
+  logic       last_s_q;
+  logic       diag_s_q;
+  logic [2:0] row_s_q;
+  logic [5:0] entry_s_q;
+
+  always_ff @(posedge clk) begin
+    sum_re_q     <= base_re + combine_re_q[41:0];
+    sum_im_q     <= base_im + combine_im_q[41:0];
+    triangle_s_q <= triangle_c_q;
+    product_s_q  <= product_c_q;
+    last_s_q     <= last_c_q;
+    diag_s_q     <= diag_c_q;
+    row_s_q      <= row_c_q;
+    entry_s_q    <= entry_c_q;
+  end
+
+  // ------------------------------------------------------------
+  // Round and saturate
   // ------------------------------------------------------------
 
   function automatic logic [15:0] saturate16(input logic signed [28:0] value);
@@ -247,55 +372,24 @@ module sic_bank_cmac #(
     end
   endfunction
 
-  logic signed [41:0] accumulator_re_q;
-  logic signed [41:0] accumulator_im_q;
-  logic signed [41:0] base_re;
-  logic signed [41:0] base_im;
-  logic               triangle;
-  logic signed [41:0] sum_re;
-  logic signed [41:0] sum_im;
   logic signed [23:0] entry_re;
   logic signed [23:0] entry_im;
 
-  // A new row starts from 2^12, the rounding offset of the >>> 13.
-  // A triangle entry starts from (P << 18) + (dither << 2).
-  always_comb begin
-    triangle = (mode_c_q == MODE_TRIANGLE);
-    if (triangle) begin
-      base_re = 42'(signed'({old_c_q[15:0], dither_re_c_q, 2'b00}));
-      base_im = 42'(signed'({old_c_q[31:16], dither_im_c_q, 2'b00}));
-    end else if (first_c_q) begin
-      base_re = 42'sd4096;
-      base_im = 42'sd4096;
-    end else begin
-      base_re = accumulator_re_q;
-      base_im = accumulator_im_q;
-    end
-    sum_re   = base_re + (triangle ? ~combine_re_q[41:0] : combine_re_q[41:0]) + 42'(triangle);
-    sum_im   = base_im + combine_im_q[41:0];
-    entry_re = sum_re[41:18];
-    entry_im = sum_im[41:18];
-  end
-
-  always_ff @(posedge clk) begin
-    if (mode_c_q == MODE_PRODUCT) begin
-      accumulator_re_q <= sum_re;
-      accumulator_im_q <= sum_im;
-    end
-  end
+  assign entry_re = sum_re_q[41:18];
+  assign entry_im = sum_im_q[41:18];
 
   // ------------------------------------------------------------
   // Results
   // ------------------------------------------------------------
 
-  assign pi_valid = (mode_c_q == MODE_PRODUCT) && last_c_q;
-  assign pi_value = {saturate16(sum_im[41:13]), saturate16(sum_re[41:13])};
-  assign p_valid  = triangle;
-  assign p_entry  = entry_c_q;
-  assign out_row  = row_c_q;
+  assign pi_valid = product_s_q && last_s_q;
+  assign pi_value = {saturate16(sum_im_q[41:13]), saturate16(sum_re_q[41:13])};
+  assign p_valid  = triangle_s_q;
+  assign p_entry  = entry_s_q;
+  assign out_row  = row_s_q;
 
   always_comb begin
-    if (diag_c_q) begin
+    if (diag_s_q) begin
       p_value = {16'd0, clamp_diagonal(entry_re)};
     end else begin
       p_value = {saturate16(29'(entry_im)), saturate16(29'(entry_re))};
@@ -304,8 +398,9 @@ module sic_bank_cmac #(
 
   // |C| < 2^32 and |pi| <= 2^15, so (C * pi) >>> 25 always fits 24 bits
   // and the 24-bit clamp of the gain is left out.
-  assign g_valid = (mode_c_q == MODE_GAIN);
+  assign g_valid = gain_c_q;
   assign g_final = use_c_c_q;
+  assign g_row   = row_c_q;
   assign g_value = {combine_im_q[48:25], combine_re_q[48:25]};
 
   always_ff @(posedge clk) begin

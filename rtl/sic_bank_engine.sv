@@ -209,19 +209,28 @@ module sic_bank_engine (
   // Schedule (steps after the start cycle)
   // ------------------------------------------------------------
 
-  // Unit pipeline: fetch, multiply, combine, accumulate; a row's pi is in
-  // the unit's last_pi register 11 steps after its first fetch.
+  // Unit pipeline: fetch, partial products, products, combine, sum. A
+  // row's pi is in the unit's last_pi register UNIT_PI_LAG steps after its
+  // last fetch, a gain in the G register UNIT_G_LAG steps after its fetch
+  // and a new entry in the P register UNIT_P_LAG steps after its fetch.
+  // Pair pipeline: fetch, multiply, sum, join.
+  localparam int UNIT_PI_LAG = 6;
+  localparam int UNIT_G_LAG  = 5;
+  localparam int UNIT_P_LAG  = 6;
+  localparam int PAIR_LAG    = 3;
+
   localparam int PRODUCT_FETCH  = 2;
-  localparam int PAIR_FETCH     = PRODUCT_FETCH + 11;
-  localparam int DEN_STEP       = PAIR_FETCH + 8 * (SLOTS - 1) + batch_size(SLOTS - 1) + 1;
+  localparam int PAIR_FETCH     = PRODUCT_FETCH + 7 + UNIT_PI_LAG;
+  localparam int DEN_STEP       = PAIR_FETCH + 8 * (SLOTS - 1) + batch_size(SLOTS - 1) + PAIR_LAG - 2;
   localparam int RESULT_STEP    = DEN_STEP + 5;
   localparam int GAIN_R_FETCH   = DEN_STEP + 6;
   localparam int RHO_FETCH      = DEN_STEP + 6;
-  localparam int SCALE_FETCH    = DEN_STEP + 10;
-  localparam int TRACE_FETCH    = DEN_STEP + 12;
-  localparam int GAIN_C_FETCH   = DEN_STEP + 14;
-  localparam int TRIANGLE_FETCH = DEN_STEP + 18;
-  localparam int WRITE_STEP     = TRIANGLE_FETCH + longest_triangle() + 3;
+  localparam int SCALE_FETCH    = RHO_FETCH + PAIR_LAG + 2;
+  localparam int TRACE_FETCH    = SCALE_FETCH + PAIR_LAG - 1;
+  localparam int FIRE_STEP      = TRACE_FETCH + PAIR_LAG + 3;
+  localparam int GAIN_C_FETCH   = FIRE_STEP - UNIT_G_LAG + 1;
+  localparam int TRIANGLE_FETCH = GAIN_C_FETCH + UNIT_G_LAG;
+  localparam int WRITE_STEP     = TRIANGLE_FETCH + longest_triangle() + UNIT_P_LAG - 1;
 
   // ------------------------------------------------------------
   // Unit and pair programs
@@ -380,6 +389,7 @@ module sic_bank_engine (
   end
 
   logic load_p;
+  logic trace_pair;
   logic trace_sum;
   logic trace_finish;
   logic den_ready;
@@ -391,11 +401,19 @@ module sic_bank_engine (
   logic write_p;
   logic restart;
   logic fire;
+  logic den_ready_q;
+
+  // Decoded a step ahead, since it steers the reciprocal input.
+  always_ff @(posedge clk) begin
+    den_ready_q <= running_update && (step_q == 7'(DEN_STEP));
+  end
+
+  assign den_ready = den_ready_q;
 
   assign load_p       = active_q && (step_q == 7'd1);
-  assign trace_sum    = running_update && (step_q == 7'd2);
-  assign trace_finish = running_update && (step_q == 7'd3);
-  assign den_ready    = running_update && (step_q == 7'(DEN_STEP + 1));
+  assign trace_pair   = running_update && (step_q == 7'd2);
+  assign trace_sum    = running_update && (step_q == 7'd3);
+  assign trace_finish = running_update && (step_q == 7'd4);
   assign form_an      = running_update && (step_q == 7'(DEN_STEP + 3));
   assign take_r       = running_update && (step_q == 7'(RESULT_STEP));
   assign gain_result  = take_r;
@@ -482,6 +500,7 @@ module sic_bank_engine (
   logic [UNITS-1:0]        unit_g_valid;
   logic [UNITS-1:0]        unit_g_final;
   logic [UNITS-1:0][47:0]  unit_g_value;
+  logic [UNITS-1:0][2:0]   unit_g_row;
   logic [UNITS-1:0][2:0]   unit_row;
 
   // ------------------------------------------------------------
@@ -551,7 +570,7 @@ module sic_bank_engine (
     logic g_clk;
 
     assign pi_enable = unit_pi_valid[OWNER] && (unit_row[OWNER] == 3'(row));
-    assign g_enable  = unit_g_valid[OWNER] && (unit_row[OWNER] == 3'(row)) && !(unit_g_final[OWNER] && fire);
+    assign g_enable  = unit_g_valid[OWNER] && (unit_g_row[OWNER] == 3'(row)) && !(unit_g_final[OWNER] && fire);
 
     sic_clock_gate u_pi_gate (
       .clk     (clk),
@@ -659,6 +678,7 @@ module sic_bank_engine (
       .g_valid      (unit_g_valid[unit]),
       .g_final      (unit_g_final[unit]),
       .g_value      (unit_g_value[unit]),
+      .g_row        (unit_g_row[unit]),
       .out_row      (unit_row[unit])
     );
   end
@@ -691,6 +711,7 @@ module sic_bank_engine (
     .pair_unit    (pair_control_q[4:3]),
     .pair_row     (pair_control_q[7:5]),
     .pair_first   (pair_control_q[8]),
+    .trace_pair   (trace_pair),
     .trace_sum    (trace_sum),
     .trace_finish (trace_finish),
     .den_ready    (den_ready),

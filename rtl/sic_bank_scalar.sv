@@ -22,6 +22,7 @@ module sic_bank_scalar #(
   input  logic                   pair_first,
 
   // Schedule strobes
+  input  logic                   trace_pair,
   input  logic                   trace_sum,
   input  logic                   trace_finish,
   input  logic                   den_ready,
@@ -49,14 +50,20 @@ module sic_bank_scalar #(
   // Trace limit K = TP - 8 D
   // ------------------------------------------------------------
 
+  logic signed [16:0] trace_pair_q [4];
   logic signed [18:0] trace_low_q;
   logic signed [18:0] trace_high_q;
   logic signed [20:0] limit_q;
 
   always_ff @(posedge clk) begin
+    if (trace_pair) begin
+      for (int k = 0; k < 4; k++) begin
+        trace_pair_q[k] <= 17'(signed'(diagonal[2 * k])) + 17'(signed'(diagonal[2 * k + 1]));
+      end
+    end
     if (trace_sum) begin
-      trace_low_q  <= 19'(signed'(diagonal[0])) + 19'(signed'(diagonal[1])) + 19'(signed'(diagonal[2])) + 19'(signed'(diagonal[3]));
-      trace_high_q <= 19'(signed'(diagonal[4])) + 19'(signed'(diagonal[5])) + 19'(signed'(diagonal[6])) + 19'(signed'(diagonal[7]));
+      trace_low_q  <= 19'(trace_pair_q[0]) + 19'(trace_pair_q[1]);
+      trace_high_q <= 19'(trace_pair_q[2]) + 19'(trace_pair_q[3]);
     end
     if (trace_finish) begin
       limit_q <= 21'(trace_low_q) + 21'(trace_high_q) - 21'({pinit, 3'b000});
@@ -144,8 +151,11 @@ module sic_bank_scalar #(
     endcase
   end
 
-  logic signed [23:0] a0_q;
-  logic signed [23:0] a1_q;
+  // Wide operands are split into two unsigned 16-bit lanes and a signed
+  // 4-bit lane, so no lane multiplies more than 17x17 bits.
+  logic signed [16:0] a0_q;
+  logic signed [16:0] a1_q;
+  logic signed [3:0]  a2_q;
   logic signed [16:0] b0_q;
   logic signed [16:0] b1_q;
   logic [2:0]         op_m_q;
@@ -154,20 +164,23 @@ module sic_bank_scalar #(
   always_ff @(posedge clk) begin
     case (pair_op)
       OP_SUM: begin
-        a0_q <= 24'(signed'(x_operand[15:0]));
-        a1_q <= 24'(signed'(x_operand[31:16]));
+        a0_q <= 17'(signed'(x_operand[15:0]));
+        a1_q <= 17'(signed'(x_operand[31:16]));
+        a2_q <= 4'd0;
         b0_q <= 17'(signed'(pi_operand[15:0]));
         b1_q <= 17'(signed'(pi_operand[31:16]));
       end
       OP_NORM: begin
-        a0_q <= 24'(signed'(pi_operand[15:0]));
-        a1_q <= 24'(signed'(pi_operand[31:16]));
+        a0_q <= 17'(signed'(pi_operand[15:0]));
+        a1_q <= 17'(signed'(pi_operand[31:16]));
+        a2_q <= 4'd0;
         b0_q <= 17'(signed'(pi_operand[15:0]));
         b1_q <= 17'(signed'(pi_operand[31:16]));
       end
       default: begin
-        a0_q <= {1'b0, wide_value[22:0]};
-        a1_q <= 24'(signed'(wide_value[35:23]));
+        a0_q <= {1'b0, wide_value[15:0]};
+        a1_q <= {1'b0, wide_value[31:16]};
+        a2_q <= wide_value[35:32];
         b0_q <= wide_factor;
         b1_q <= wide_factor;
       end
@@ -180,14 +193,16 @@ module sic_bank_scalar #(
   // Pair multiply
   // ------------------------------------------------------------
 
-  logic signed [40:0] p0_q;
-  logic signed [40:0] p1_q;
+  logic signed [33:0] p0_q;
+  logic signed [33:0] p1_q;
+  logic signed [20:0] p2_q;
   logic [2:0]         op_p_q;
   logic               first_p_q;
 
   always_ff @(posedge clk) begin
     p0_q      <= a0_q * b0_q;
     p1_q      <= a1_q * b1_q;
+    p2_q      <= a2_q * b0_q;
     op_p_q    <= op_m_q;
     first_p_q <= first_m_q;
   end
@@ -201,7 +216,7 @@ module sic_bank_scalar #(
   logic signed [53:0] wide_q;
   logic [2:0]         op_x_q;
 
-  assign wide       = 54'(p0_q) + (54'(p1_q) <<< 23);
+  assign wide       = 54'(p0_q) + (54'(p1_q) <<< 16) + (54'(p2_q) <<< 32);
   assign c_rho_next = wide[47:15];
 
   always_ff @(posedge clk) begin
@@ -225,12 +240,17 @@ module sic_bank_scalar #(
   // Joined products: rho and the trace rule
   // ------------------------------------------------------------
 
-  logic signed [69:0] joined;
+  logic signed [69:0] joined_q;
+  logic [2:0]         op_j_q;
   logic signed [29:0] rho_wide;
   logic               fire_q;
 
-  assign joined   = 70'(hold_q) + (70'(wide_q) <<< 16);
-  assign rho_wide = joined[69:40];
+  always_ff @(posedge clk) begin
+    joined_q <= 70'(hold_q) + (70'(wide_q) <<< 16);
+    op_j_q   <= op_x_q;
+  end
+
+  assign rho_wide = joined_q[69:40];
 
   always_comb begin
     if (rho_wide > 30'sd32767) begin
@@ -242,10 +262,11 @@ module sic_bank_scalar #(
     end
   end
 
-  // trace_new > 8 D is the same as C * N < K * 2^43.
+  // trace_new > 8 D is the same as C * N < K * 2^43, and the low 43 bits
+  // of the product cannot change that comparison.
   always_ff @(posedge clk) begin
-    if (op_x_q == OP_TRACE_HI) begin
-      fire_q <= (joined < (70'(limit_q) <<< 43));
+    if (op_j_q == OP_TRACE_HI) begin
+      fire_q <= (signed'(joined_q[69:43]) < 27'(limit_q));
     end
   end
 

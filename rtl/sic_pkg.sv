@@ -16,9 +16,9 @@ package sic_pkg;
   // ------------------------------------------------------------
 
   // start of the operation to its ret_out register
-  parameter int BANK_LAT   = (CMULTS == 3) ? 38 : 46;
+  parameter int BANK_LAT   = (CMULTS == 3) ? 40 : 48;
   // start of one operation to the earliest start of the next
-  parameter int BANK_BUSY  = (CMULTS == 3) ? 66 : 80;
+  parameter int BANK_BUSY  = (CMULTS == 3) ? 72 : 86;
   // cycles a P readout keeps the bank busy
   parameter int READP_BUSY = BANK_LAT + 1;
 
