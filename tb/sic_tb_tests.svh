@@ -379,6 +379,74 @@
 
     apb_write(ADDR_RT_CLEAR, 32'h0);
     expect_round_trips_clear("RT_BANK after RT_CLEAR");
+
+    reset_sweep(first, int'(offset[int'(exp_rec[beat_record[0]][131:130])]));
+  endtask
+
+  // ------------------------------------------------------------
+  // Core reset in each cycle of an isolated update
+  // ------------------------------------------------------------
+
+  // Gain input register to the first weight beat (B)
+  localparam int GAIN_TO_BEAT = PORT_OFFSET_EXTRA - 4;
+
+  // The first data pair of the case is sent alone and cut by a core reset
+  // that falls a given number of cycles after its handshake. After the
+  // reset the configuration and preamble are sent again, and the same pair
+  // then gives the case's first packet. The cycles swept are those of the
+  // issue registers and of the gain and scale steps of the weight engine.
+  task automatic reset_sweep(input int first, input int port_offset);
+    int     reg_record;
+    int     obs_record;
+    int     gain;
+    int     delays [$];
+    longint reg_before;
+    longint obs_before;
+
+    reg_record = first;
+    obs_record = first;
+    while (kind_of(reg_record) != KIND_REG)
+      reg_record++;
+    while (kind_of(obs_record) != KIND_OBS)
+      obs_record++;
+
+    gain = port_offset - GAIN_TO_BEAT;
+    for (int d = 1; d <= 8; d++)
+      delays.push_back(d);
+    for (int d = gain - 4; d <= gain + 12; d++)
+      delays.push_back(d);
+
+    foreach (delays[k]) begin
+      // Pair cut by the reset, no beat may come out of it
+      repeat (40) @(posedge clk);
+      @(negedge clk);
+      beat_limit = beat_position;
+      reg_before = reg_taken;
+      obs_before = obs_taken;
+      reg_queue.push_back(reg_record);
+      obs_queue.push_back(obs_record);
+      while (reg_taken == reg_before || obs_taken == obs_before)
+        @(negedge clk);
+      repeat (delays[k]) @(posedge clk);
+      #(0.25 * clk_period_ns);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      wait_core_ready();
+
+      // Configuration and preamble again, then the pair from the reset state
+      run_script(0, first);
+      wait_sources_idle();
+      beat_position = 0;
+      beat_limit    = 4;
+      reg_queue.push_back(reg_record);
+      obs_queue.push_back(obs_record);
+      while (beat_position < 4 && cycle < watchdog_cycles)
+        @(posedge clk);
+    end
+    expect_quiet(200);
+    $display("core reset swept over %0d cycles of an isolated update (gain at handshake + %0d)",
+             delays.size(), gain);
   endtask
 
   // ------------------------------------------------------------
