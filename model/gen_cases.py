@@ -55,7 +55,8 @@ item before the record has left the issue stage.  The generator places a
 WAIT before every write whose effect is immediate (CTX_RESET, P_INIT,
 READOUT).  Shadow writes (LAMBDA, SUBBAND0, SUBBAND1) need none: the
 generator places them at least four regressor items after a regressor
-TLAST, so the switch happens at the first regressor TLAST after the write.
+TLAST, or after a WAIT, so the switch happens at the first regressor TLAST
+after the write.
 
 RESET.  The testbench holds rst_n low for the stated cycles (presetn stays
 high), releases it and waits the stated cycles.  The records that follow
@@ -217,6 +218,7 @@ class Case:
             idle = 200 + 20 * self.quiet_items
         self.inputs.append(KIND_WAIT << 280 | idle << 32 | self.beats_written)
         self.drained = True
+        self.recent_reg_last = []
 
     def write(self, addr, data):
         self.barrier()
@@ -367,9 +369,41 @@ def case_ascending():
     return case
 
 
+def bound_and_limits(case, stimulus, symbol):
+    """Carrier 1 RBs 0 to 7 (contexts 128 to 135, two in each bank), two symbols
+    from the given one.  RBs 0 to 3 start with a weak regressor, so that s < f on
+    a fresh P and the trace bound fires, then take full-rank ones, on which it
+    does not.  RBs 4 to 7 get a weak regressor against observations near full
+    scale, so that chain 0 saturates at -32768 and chain 1 at 32767."""
+    case.write(sm.ADDR_SUBBAND1, 0 | 7 << 16)
+    case.pair([(0, 0)] * 8, [(0, 0)] * 2, sm.make_tag(0, 100, 0, symbol), 1)
+
+    weak = [(400, -300), (0, 0), (0, 0), (250, 100), (0, 0), (0, 0), (0, 0), (-150, 200)]
+    order = interleaved(0, 7)
+    for step in range(2):
+        for index, (rb, pair) in enumerate(order):
+            tag = sm.make_tag(1, rb, pair, symbol + 1 + step)
+            last = index == len(order) - 1
+            if rb < 4 and step == 0 and pair == 0:
+                x = weak[rb:] + weak[:rb]
+                d = stimulus.observe((1, rb), x)
+            elif rb < 4:
+                x = quantize(stimulus.full_rank())
+                d = stimulus.observe((1, rb), x)
+            else:
+                x = [(0, 0)] * 8
+                x[rb - 4] = (1200, -700)
+                x[(rb - 2) % 8] = (300, 0)
+                d = [(-32000, 20000), (32000, -25000)]
+            case.pair(x, d, tag, last)
+    case.readout(130, 0)
+    case.readout(133, 1)
+
+
 def case_x0_rank1():
     case = Case("x0_rank1", "contexts 0 and 1 with x = 0, contexts 2 and 3 with rank-1 x, "
-                "504 updates each")
+                "504 updates each, then the trace bound firing on weak regressors and "
+                "saturating weights on carrier 1")
     stimulus = Stimulus(13)
     case.configure(subband0=(0, 3), pinit=4095)
     order = interleaved(0, 3)
@@ -387,6 +421,13 @@ def case_x0_rank1():
     for ctx in range(4):
         case.readout(ctx, 0)
         case.readout(ctx, 1)
+    bound_and_limits(case, stimulus, 84)
+
+    fired = [u.ctx for u in case.model.updates if u.result.trace_rule]
+    saturated = {value for u in case.model.updates if u.ctx >= 132
+                 for chain in u.w for tap in chain for value in tap if value in (-32768, 32767)}
+    assert set(fired) >= {128, 129, 130, 131}, f"x0_rank1: trace bound fired on {sorted(set(fired))}"
+    assert saturated == {-32768, 32767}, f"x0_rank1: weights saturated at {sorted(saturated)}"
     return case
 
 
