@@ -69,7 +69,9 @@ the file does not contain.  Each file holds at most 16384 records
 """
 
 import argparse
+import math
 import os
+import random
 import sys
 
 import numpy as np
@@ -400,10 +402,118 @@ def bound_and_limits(case, stimulus, symbol):
     case.readout(133, 1)
 
 
+
+def forgetting_scalar(s, lam):
+    """C of steps 4 and 5 for s >= 0."""
+    r = sm.recip(min(lam + s, sm.MASK32))
+    f = 65536 - lam
+    b = min(s + f, sm.MASK32)
+    kb = sm.clz32(b)
+    rho = sm.clamp(((s - f) << kb) * sm.mrecip((b << kb) & sm.MASK32) >> 40, -32767, 32767)
+    return (r * rho) >> 15
+
+
+def x_for_pi(pi, pinit):
+    """Lowest and highest x >= 0 with (pinit * x + 2^12) >>> 13 == pi."""
+    low = -(-(pi * 8192 - 4096) // pinit)
+    high = ((pi + 1) * 8192 - 4097) // pinit
+    return max(low, 0), min(high, 32767)
+
+
+def tied_regressor(lam, rng):
+    """x, D and m for an update of a stored P = D I under P_INIT = D + m at which
+    the trace bound holds with equality: (C * N) >>> 43 equals TP - 8 (D + m),
+    and the low 43 bits of C * N are below 2^16, so that the compare depends on
+    the carries through the whole product.  C < 0 needs s < f."""
+    for s in range(65536 - lam):
+        c = forgetting_scalar(s, lam)
+        if c >= 0:
+            continue
+        for m in range(1, 5):
+            limit = -8 * m << 43
+            norm = limit // c
+            if norm <= 0 or not 0 <= norm * c - limit < 1 << 16:
+                continue
+            # The low part N * (C mod 2^16) must carry into bit 16, so that
+            # its carry decides the compare.
+            if not norm * (c & 0xFFFF) >> 16 & 1:
+                continue
+            pinit = round(16 * norm / max(s, 1))
+            if not 1 <= pinit <= sm.P_INIT_MAX - m:
+                continue
+            x = realize_norm(norm, s, pinit, rng)
+            if x is not None:
+                return x, pinit, m
+    raise AssertionError("no regressor meets the trace bound with equality")
+
+
+def realize_norm(norm, s, pinit, rng, tries=3000):
+    """16 parts x >= 0 with sum(pi^2) == norm and sum(x pi) >>> 9 == s, pi as on P = pinit I."""
+    for _ in range(tries):
+        pis = []
+        rest = norm
+        for k in range(14):
+            pi = min(int(math.isqrt(rest // (16 - k)) * rng.uniform(0.6, 1.2)), math.isqrt(rest))
+            pis.append(pi)
+            rest -= pi * pi
+        last = next(((a, math.isqrt(rest - a * a)) for a in range(math.isqrt(rest), -1, -1)
+                     if math.isqrt(rest - a * a) ** 2 == rest - a * a), None)
+        if last is None:
+            continue
+        pis += list(last)
+        ranges = [x_for_pi(pi, pinit) for pi in pis]
+        if any(low > high for low, high in ranges):
+            continue
+        xs = [low for low, _ in ranges]
+        total = sum(x * pi for x, pi in zip(xs, pis))
+        for i in sorted(range(16), key=lambda i: -pis[i]):
+            if total >= 512 * s or pis[i] == 0:
+                continue
+            step = min(ranges[i][1] - ranges[i][0], -(-(512 * s - total) // pis[i]))
+            xs[i] += step
+            total += step * pis[i]
+            if total > 512 * s + 511:
+                xs[i] -= 1
+                total -= pis[i]
+        if 512 * s <= total <= 512 * s + 511:
+            return [(xs[2 * i], xs[2 * i + 1]) for i in range(8)]
+    return None
+
+
+def trace_tie(case, stimulus, symbol):
+    """Carrier 1 RBs 8 to 11 (contexts 136 to 139, one in each bank) at lambda
+    0.5: an update with x = 0 leaves P = D I, P_INIT is raised to D + m, and the
+    next update meets the trace bound with equality, so C is kept.  Full-rank
+    updates after it show the new P in the weights."""
+    x_tie, pinit, m = tied_regressor(0x8001, random.Random(7))
+    case.write(sm.ADDR_P_INIT, pinit)
+    case.write(sm.ADDR_LAMBDA, 0x8001)
+    case.write(sm.ADDR_SUBBAND1, 0 | 15 << 16)
+    case.pair([(0, 0)] * 8, [(0, 0)] * 2, sm.make_tag(0, 100, 0, symbol), 1)
+
+    rbs = range(8, 12)
+    for rb in rbs:
+        x = [(0, 0)] * 8
+        case.pair(x, stimulus.observe((1, rb), x), sm.make_tag(1, rb, 0, symbol + 1), rb == 11)
+    case.wait()
+    case.write(sm.ADDR_P_INIT, pinit + m)
+    first = len(case.model.updates)
+    items = [(rb, pair) for pair in range(2) for rb in rbs]
+    for index, (rb, pair) in enumerate(items):
+        x = x_tie if pair == 0 else quantize(stimulus.full_rank())
+        case.pair(x, stimulus.observe((1, rb), x), sm.make_tag(1, rb, pair, symbol + 2),
+                  index == len(items) - 1)
+
+    for update in case.model.updates[first:first + 4]:
+        result = update.result
+        norm = sum(re * re + im * im for re, im in result.pi)
+        assert not result.trace_rule and (result.c * norm) >> 43 == -8 * m \
+            and (result.c * norm) % (1 << 43) < 1 << 16, "x0_rank1: trace bound not met with equality"
+
 def case_x0_rank1():
     case = Case("x0_rank1", "contexts 0 and 1 with x = 0, contexts 2 and 3 with rank-1 x, "
-                "504 updates each, then the trace bound firing on weak regressors and "
-                "saturating weights on carrier 1")
+                "504 updates each, then on carrier 1 the trace bound firing on weak regressors, "
+                "saturating weights and the trace bound met with equality")
     stimulus = Stimulus(13)
     case.configure(subband0=(0, 3), pinit=4095)
     order = interleaved(0, 3)
@@ -422,6 +532,7 @@ def case_x0_rank1():
         case.readout(ctx, 0)
         case.readout(ctx, 1)
     bound_and_limits(case, stimulus, 84)
+    trace_tie(case, stimulus, 87)
 
     fired = [u.ctx for u in case.model.updates if u.result.trace_rule]
     saturated = {value for u in case.model.updates if u.ctx >= 132
