@@ -54,6 +54,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SIC_MACRO_LIBS) $(SIC_FAST_BLOCK
 export FOOTPRINT_TCL       = $(SIC_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SIC_SCRIPTS)/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(SIC_SCRIPTS)/scan_swap.tcl
+export POST_TAPCELL_TCL    = $(SIC_SCRIPTS)/tap_clear.tcl
 export PDN_TCL             = $(SIC_SCRIPTS)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
@@ -68,7 +69,8 @@ export POST_GLOBAL_PLACE_TCL  = $(SIC_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(SIC_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(SIC_SCRIPTS)/post_place.tcl
 export LAYER_PARASITICS_FILE  = $(SIC_SCRIPTS)/set_rc.tcl
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 20
+export SIC_SLVT_CAP           = 24
 export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------

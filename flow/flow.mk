@@ -14,6 +14,10 @@ FLOW_BLOCKS  = sic_bank sic_weight
 # command line. DFFHQx4 is the only flop with Q and has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
+# Synthesis maps to LVT and RVT only. Repair then takes SLVT where a path
+# needs it, and the cap after each repair holds the share under its limit.
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
 FLOW_ROOT    := $(abspath .)
 FLOW_SCRIPTS  = $(FLOW_ROOT)/flow/scripts
 
@@ -31,6 +35,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          SIC_BLOCKS=$(abspath $(FLOW_BUILD)) \
          DONT_USE_CELLS='$(FLOW_DONT_USE)' \
          $(2)
+orfs_synth = $(call orfs,$(1),DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' SIC_SYNTH=1 $(2))
 
 # ------------------------------------------------------------
 # Stage keys
@@ -41,7 +46,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # reruns when the content of its inputs changes, never for a new date alone.
 define flow_key
 @mkdir -p $(dir $(2))
-@{ $(call orfs,$(1),$(addprefix print-,$(4))) | tee $(2).vars; md5sum $(3) $(5) | cut -d' ' -f1; } > $(2).new
+@{ $(call $(or $(6),orfs),$(1),$(addprefix print-,$(4))) | tee $(2).vars; md5sum $(3) $(5) | cut -d' ' -f1; } > $(2).new
 @if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); echo "flow: inputs of $(notdir $(2)) changed"; fi
 endef
 
@@ -54,23 +59,29 @@ FLOW_MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.
 flow_image_lefs = $(FLOW_MACRO_LEFS) $(if $(filter sic_top,$(1)),$(filter %.lef,$(FLOW_BLOCK_VIEWS)))
 
 # Settings and scripts that each stage reads
-FLOW_SYNTH_VARS     = VERILOG_FILES SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS \
+FLOW_SYNTH_VARS     = VERILOG_FILES SYNTH_BLACKBOXES SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS \
                       ADDER_MAP_FILE CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS ABC_AREA \
                       DONT_USE_CELLS LIB_FILES ADDITIONAL_LEFS
 FLOW_FLOORPLAN_VARS = DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_SITE \
                       SIC_M6_PITCH SIC_M6_OFFSET SIC_M6_WIDTH CORNERS SLOW_LIB_FILES \
-                      FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIC_SDC SIC_FLOW
+                      FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIC_SDC SIC_FLOW \
+                      SIC_CHANNEL SIC_ROW_MARGIN SIC_NORTH_CHANNEL POST_TAPCELL_TCL
 FLOW_PLACE_VARS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SIC_SCAN_CHAINS \
-                      SETUP_SLACK_MARGIN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+                      SETUP_SLACK_MARGIN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SIC_SLVT_CAP
 FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE \
                       SKIP_CTS_REPAIR_TIMING
 FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
 
 FLOW_FLOORPLAN_TCL = $(addprefix flow/scripts/,floorplan_util.tcl pins.tcl macro_place.tcl \
-                       top_partitions.tcl scan_swap.tcl pdn.tcl set_rc.tcl)
-FLOW_PLACE_TCL     = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl post_place.tcl)
-FLOW_CTS_TCL       = flow/scripts/cts_repair.tcl
+                       top_partitions.tcl scan_swap.tcl tap_clear.tcl pdn.tcl set_rc.tcl)
+FLOW_PLACE_TCL     = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl slvt_cap.tcl post_place.tcl)
+FLOW_CTS_TCL       = flow/scripts/cts_repair.tcl flow/scripts/slvt_cap.tcl
+
+# Synthesis writes the local parameters of a black-box partition onto its
+# instances, which the netlist reader cannot parse. The partitions take no
+# parameter, so the lists are dropped.
+FLOW_DROP_BLACKBOX_PARAMETERS = s/^(\s*)(sic_bank|sic_weight) \#\(\n.*?\n\s*\) (u_\w+) \(/$$1$$2 $$3 (/mgs
 
 .PHONY: FORCE
 FORCE:
@@ -81,19 +92,22 @@ FORCE:
 
 define flow_level
 
-$(call flow_dir,$(1))/synth.key: FORCE $(call flow_views,$(1))
-	$$(call flow_key,$(1),$$@,$(call flow_views,$(1)) flow/synth/sic_clock_gate.sv,$(FLOW_SYNTH_VARS),$$$$(sed -n 's/^VERILOG_FILES: //p' $$@.vars))
+$(call flow_dir,$(1))/synth.key: FORCE
+	$$(call flow_key,$(1),$$@,flow/synth/sic_clock_gate.sv,$(FLOW_SYNTH_VARS),$$$$(sed -n 's/^VERILOG_FILES: //p' $$@.vars),orfs_synth)
 
 $(call flow_dir,$(1))/synth.v: $(call flow_dir,$(1))/synth.key
-	$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call orfs_synth,$(1),do-yosys-canonicalize do-yosys)
+	perl -0pi -e '$$(FLOW_DROP_BLACKBOX_PARAMETERS)' $(call flow_results,$(1))/1_2_yosys.v
 	cp $(call flow_results,$(1))/1_2_yosys.v $$@
 	cp $(call flow_dir,$(1))/reports/asap7/$(1)/base/synth_stat.txt $(call flow_dir,$(1))/synth_stat.txt
 
-$(call flow_dir,$(1))/floorplan.key: FORCE $(call flow_dir,$(1))/synth.v
-	$$(call flow_key,$(1),$$@,$$< $(call FLOW_SDC,$(1)) $(FLOW_FLOORPLAN_TCL),$(FLOW_FLOORPLAN_VARS))
+# The netlist meets the views of macros and partitions first here, since
+# synthesis takes the partitions as black boxes.
+$(call flow_dir,$(1))/floorplan.key: FORCE $(call flow_dir,$(1))/synth.v $(call flow_views,$(1))
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/synth.v $(call flow_views,$(1)) $(call FLOW_SDC,$(1)) $(FLOW_FLOORPLAN_TCL),$(FLOW_FLOORPLAN_VARS))
 
 $(call flow_dir,$(1))/floorplan.odb: $(call flow_dir,$(1))/floorplan.key
-	$(call orfs,$(1),do-floorplan)
+	$(call orfs,$(1),do-1_synth do-floorplan)
 	cp $(call flow_results,$(1))/2_floorplan.odb $$@
 
 $(call flow_dir,$(1))/place.key: FORCE $(call flow_dir,$(1))/floorplan.odb
@@ -198,3 +212,83 @@ synth-sic_bank-cmults3:
 flow-synth: $(addprefix synth-,$(FLOW_LEVELS))
 flow-place: $(addprefix place-,$(FLOW_LEVELS))
 flow: flow-place
+
+# ------------------------------------------------------------
+# Global placement for continuous integration
+# ------------------------------------------------------------
+
+# The level is placed through global placement only, from the same
+# floorplan, and checked there. Its cells are not legalized yet, so the
+# placement check leaves legality to the full run.
+define flow_global
+$(call flow_dir,$(1))/global.odb: $(call flow_dir,$(1))/place.key
+	$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	cp $(call flow_results,$(1))/3_3_place_gp.odb $$@
+
+$(call flow_dir,$(1))/global_check.rpt: $(call flow_dir,$(1))/global.odb flow/scripts/check_place.tcl
+	rm -f $$@.new
+	$(call orfs,$(1),SIC_DB=$$< SIC_REPORT=$$@.new SIC_MODE=shift SIC_LEGAL=0 RUN_SCRIPT=$(FLOW_SCRIPTS)/check_place.tcl RUN_LOG_NAME_STEM=check_global_shift run)
+	$(call orfs,$(1),SIC_DB=$$< SIC_REPORT=$$@.new SIC_MODE=func SIC_LEGAL=0 RUN_SCRIPT=$(FLOW_SCRIPTS)/check_place.tcl RUN_LOG_NAME_STEM=check_global_func run)
+	mv $$@.new $$@
+
+.PHONY: global-$(1)
+global-$(1): $(call flow_dir,$(1))/global_check.rpt
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_global,$(level))))
+
+# ------------------------------------------------------------
+# Check demonstrations
+# ------------------------------------------------------------
+
+# Each check runs once on a faulty input and must fail, with the line that
+# names the fault: a port moved off its edge and a macro turned to MX for
+# the floorplan check, and an SDC pattern that matches nothing for the
+# placement check.
+FLOW_DEMO_LEVEL ?= sic_bank
+FLOW_DEMO_DB    ?= $(call flow_dir,$(FLOW_DEMO_LEVEL))/placed.odb
+FLOW_DEMO        = $(abspath $(FLOW_BUILD))/check_demo
+
+# Command, log, name of the demonstration and the line that it must print
+define flow_expect_failure
+	if $(1) > $(2) 2>&1; then echo "check-demo: $(3) passed the check"; exit 1; fi
+	grep -E -q '$(4)' $(2) || { tail -20 $(2); echo "check-demo: $(3) failed without '$(4)'"; exit 1; }
+	echo "check-demo: $(3) fails as it must: $$(grep -E -m1 '$(4)' $(2))"
+endef
+
+.PHONY: check-demo check-demo-pin check-demo-orientation check-demo-sdc
+check-demo: check-demo-pin check-demo-orientation check-demo-sdc
+
+check-demo-pin check-demo-orientation: check-demo-%: $(FLOW_DEMO_DB) flow/scripts/check_demo.tcl flow/scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_DEMO)
+	SIC_SCRIPTS=$(FLOW_SCRIPTS) SIC_DB=$(FLOW_DEMO_DB) SIC_FAULT=$* SIC_OUT=$(FLOW_DEMO)/$*.odb \
+	  openroad -no_splash -exit $(FLOW_SCRIPTS)/check_demo.tcl > $(FLOW_DEMO)/$*_edit.log 2>&1
+	$(call flow_expect_failure,$(call orfs,$(FLOW_DEMO_LEVEL),SIC_DB=$(FLOW_DEMO)/$*.odb RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=demo_$* run),$(FLOW_DEMO)/$*.log,$*,$(if $(filter pin,$*),check_floorplan: FAIL .* off: clk,check_floorplan: FAIL .* stands MX))
+
+# The SDC of the level with one exception on a register that does not exist
+check-demo-sdc: $(FLOW_DEMO_DB) flow/scripts/check_place.tcl
+	mkdir -p $(FLOW_DEMO)
+	{ cat constraints/$(FLOW_DEMO_LEVEL)_func.sdc; echo 'set_false_path -hold -to [get_pins u_renamed_register/D]'; } > $(FLOW_DEMO)/unmatched.sdc
+	$(call flow_expect_failure,$(call orfs,$(FLOW_DEMO_LEVEL),SIC_DB=$(FLOW_DEMO_DB) SIC_REPORT=$(FLOW_DEMO)/sdc.rpt SIC_MODE=func SIC_LEGAL=0 SIC_CHECK_SDC=$(FLOW_DEMO)/unmatched.sdc RUN_SCRIPT=$(FLOW_SCRIPTS)/check_place.tcl RUN_LOG_NAME_STEM=demo_sdc run),$(FLOW_DEMO)/sdc.log,sdc,check_place: FAIL get_pins u_renamed_register/D matches nothing)
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+
+# The bank is placed through global placement and checked, the weight
+# engine and the top are synthesized, and the constraints of every level
+# go through sign-off's early run on the furthest database that CI builds.
+# The checks then show that they fail on faulty inputs.
+FLOW_EARLY = $(BUILD)/signoff
+
+.PHONY: ci-flow ci-flow-demo $(addprefix ci-flow-early-,$(FLOW_LEVELS))
+ci-flow: $(addprefix ci-flow-early-,$(FLOW_LEVELS)) ci-flow-demo
+
+ci-flow-early-sic_bank: global-sic_bank
+	signoff run signoff/sic_bank.toml --early $(call flow_dir,sic_bank)/global.odb --out $(FLOW_EARLY)/sic_bank_early -j 4
+
+ci-flow-early-sic_weight ci-flow-early-sic_top: ci-flow-early-%: synth-%
+	signoff run signoff/$*.toml --early $(call flow_dir,$*)/synth.v --out $(FLOW_EARLY)/$*_early -j 4
+
+ci-flow-demo: global-sic_bank
+	$(MAKE) --no-print-directory FLOW_DEMO_LEVEL=sic_bank FLOW_DEMO_DB=$(call flow_dir,sic_bank)/global.odb check-demo

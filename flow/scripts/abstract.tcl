@@ -7,6 +7,7 @@
 # clock-to-output. The SDC is read without port drivers, which the model
 # would count into every arc, and with the test inputs free, so that every
 # arc stands in the view.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SIC_DB)
 set ::sic_abstract 1

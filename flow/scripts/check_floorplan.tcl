@@ -144,7 +144,8 @@ switch $level {
     check_group {clk rst_n scan_ test_mode bank_id far} north
   }
   sic_weight {
-    check_group {wiss_ retw_ rete_} north
+    check_group {wiss_ retw_ rete_ obs_head_ beat_taken gain_ rd_} north
+    check_group {clk rst_ scan_ test_mode} north
     check_group {s_obs_ m_wgt_} south
   }
   sic_top {
@@ -212,20 +213,50 @@ foreach inst [$block getInsts] {
 }
 check {[llength $plain] == 0} "every flop but synchronizer first stages scans[expr {[llength $plain] ? ", not: [lrange $plain 0 4]" : ""}]"
 
+# Next stage of a chain after a net: the scan flop whose SI it feeds, or
+# the scan output. Repair may have put buffers on a link, so the search
+# passes through buffers and inverters.
+proc chain_successor {net port} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach net $nets {
+      if {$port in [$net getBTerms]} {
+        return port
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+          return $inst
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return NULL
+}
+
 set on_chains 0
 foreach {clock index} $::env(SIC_SCAN_CHAINS) {
   set net [[scan_port scan_in $index] getNet]
+  set port [scan_port scan_out $index]
   set length 0
   set ended 0
   while {$length <= $scan_flops} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
-      }
+    set next [chain_successor $net $port]
+    if {$next eq "port"} {
+      set ended 1
+      break
     }
     if {$next eq "NULL"} {
-      set ended [expr {[scan_port scan_out $index] in [$net getBTerms]}]
       break
     }
     incr length

@@ -88,7 +88,11 @@ set level $::env(DESIGN_NAME)
 
 foreach mode $::env(SIC_MODE) {
   set ::sic_mode $mode
-  read_sdc constraints/${level}_${mode}.sdc
+  set sdc constraints/${level}_${mode}.sdc
+  if {[info exists ::env(SIC_CHECK_SDC)]} {
+    set sdc $::env(SIC_CHECK_SDC)
+  }
+  read_sdc $sdc
 
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
@@ -160,7 +164,10 @@ note "macros: [llength $macros] checked"
 # Placement
 # ------------------------------------------------------------
 
-if {[catch {check_placement -verbose} message]} {
+# A database from global placement is not legalized yet.
+if {[info exists ::env(SIC_LEGAL)] && !$::env(SIC_LEGAL)} {
+  note "legality left to detailed placement"
+} elseif {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
 

@@ -10,6 +10,7 @@ read_sdc $::env(SIC_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(SIC_SCRIPTS)/slvt_cap.tcl
 detailed_placement
 check_placement -verbose
 global_connect

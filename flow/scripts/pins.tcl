@@ -90,9 +90,11 @@ if {$level eq "sic_top"} {
   # Core clock and reset at the centre of the north edge
   place_edge_pins [ports_with_prefix {clk rst_n}] north M5 [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 
-  # Register access, its clock and reset, and test on the west edge
-  set west_low  [expr {$die_y0 + 10}]
-  set west_high [expr {$die_y1 - 10}]
+  # Register access, its clock and reset, and test on the west edge, level
+  # with the north channel, which carries them past the banks to the top
+  # logic.
+  set west_low  [expr {$core_y1 - $::env(SIC_NORTH_CHANNEL) + 0.5}]
+  set west_high [expr {$die_y1 - 0.5}]
   place_edge_pins [ports_with_prefix {pclk presetn apb_ scan_ test_mode}] west {M4 M6} $west_low $west_high
 }
 # ------------------------------------------------------------

@@ -5,3 +5,5 @@
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+source $::env(SIC_SCRIPTS)/slvt_cap.tcl

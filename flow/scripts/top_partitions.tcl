@@ -5,26 +5,30 @@
 
 # West to east: the outer and near west banks (mirrored, so that their
 # inner edge faces east), the centre column with the top logic north of
-# the weight engine, then the near and outer east banks. Each channel is
-# 10 um wide and carries no bus; the buses cross at the bank bands.
-set channel  10.0
-set margin   4.86
-set column   180.0
-set bank_width   150.12
-set weight_width 170.1
+# the weight engine, then the near and outer east banks. The centre column
+# is as wide as the weight engine, so every channel has the same width and
+# carries no bus; the buses cross at the bank bands.
+set channel $::env(SIC_CHANNEL)
+set margin  $::env(SIC_ROW_MARGIN)
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set bank_y   [expr {$core_y0 + $margin}]
-set weight_y [expr {$core_y0 + $margin}]
+set block [ord::get_db_block]
+set bank_width   [um [[[$block findInst u_bank0] getMaster] getWidth]]
+set weight_width [um [[[$block findInst u_weight] getMaster] getWidth]]
+set row_y [expr {$core_y0 + $margin}]
 
 set x [expr {$core_x0 + $margin}]
-place_macro -macro_name u_bank0 -location [list $x $bank_y] -orientation MY
+place_macro -macro_name u_bank0 -location [list $x $row_y] -orientation MY
 set x [expr {$x + $bank_width + $channel}]
-place_macro -macro_name u_bank1 -location [list $x $bank_y] -orientation MY
+place_macro -macro_name u_bank1 -location [list $x $row_y] -orientation MY
 set x [expr {$x + $bank_width + $channel}]
-set weight_x [snap [expr {$x + ($column - $weight_width) / 2}] $core_x0 0.054]
-place_macro -macro_name u_weight -location [list $weight_x $weight_y] -orientation R0
-set x [expr {$x + $column + $channel}]
-place_macro -macro_name u_bank2 -location [list $x $bank_y] -orientation R0
+place_macro -macro_name u_weight -location [list $x $row_y] -orientation R0
+set x [expr {$x + $weight_width + $channel}]
+place_macro -macro_name u_bank2 -location [list $x $row_y] -orientation R0
 set x [expr {$x + $bank_width + $channel}]
-place_macro -macro_name u_bank3 -location [list $x $bank_y] -orientation R0
+place_macro -macro_name u_bank3 -location [list $x $row_y] -orientation R0
+
+set east_gap [expr {$core_x1 - ($x + $bank_width)}]
+if {abs($east_gap - $margin) > 0.01} {
+  error "top_partitions: the row leaves $east_gap um on the east, planned $margin"
+}

@@ -22,19 +22,43 @@ export SIC_FLOW = 1
 # Partitions
 # ------------------------------------------------------------
 
+# Synthesis takes the partitions as black boxes, so it needs no view of
+# them and can run before they are placed.
+export SYNTH_BLACKBOXES = sic_bank sic_weight
+
+# The front end still elaborates the partitions' RTL, so it needs the SRAM
+# views as black boxes too.
+SIC_MACRO_LIBS = $(if $(SIC_SYNTH),$(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram_256x128.lib fakeregfile_64x64.lib))
+
 SIC_BLOCKS          ?= $(SIC_ROOT)/build/flow
 SIC_BLOCK_NAMES      = sic_bank sic_weight
 SIC_BLOCK_LEFS       = $(foreach block,$(SIC_BLOCK_NAMES),$(SIC_BLOCKS)/$(block)/abstract/$(block).lef)
-SIC_SLOW_BLOCK_LIBS  = $(foreach block,$(SIC_BLOCK_NAMES),$(SIC_BLOCKS)/$(block)/abstract/$(block)_slow.lib)
+SIC_SLOW_BLOCK_LIBS  = $(if $(SIC_SYNTH),,$(foreach block,$(SIC_BLOCK_NAMES),$(SIC_BLOCKS)/$(block)/abstract/$(block)_slow.lib))
 SIC_FAST_BLOCK_LIBS  = $(foreach block,$(SIC_BLOCK_NAMES),$(SIC_BLOCKS)/$(block)/abstract/$(block)_fast.lib)
 
 # ------------------------------------------------------------
 # Floorplan and scan
 # ------------------------------------------------------------
 
-# One row of partitions with a 10 um channel to the north.
-export DIE_AREA  = 0 0 830.52 136.08
-export CORE_AREA = 0.54 0.54 829.98 135.54
+# One row of partitions: four banks of 183.6 x 146.34 um and the centre
+# column, as wide as the 187.11 x 115.02 um weight engine so that every
+# channel between partitions is 10.8 um. The row stands 1.08 um inside the
+# core on the west, east and south, and a channel of 10.26 um runs along
+# its north side:
+#   width  0.54 + 1.08 + 4 x 183.6 + 187.11 + 4 x 10.8 + 1.08 + 0.54 = 967.95
+#   height 0.54 + 1.08 + 146.34 + 10.26 + 0.54                      = 158.76
+# The top logic takes the 40.5 um of the centre column above the weight
+# engine, under the regressor pins.
+export DIE_AREA  = 0 0 967.95 158.76
+export CORE_AREA = 0.54 0.54 967.41 158.22
+
+# The stock macro placer still runs over the fixed partitions and rejects
+# one whose halo leaves the core.
+export MACRO_PLACE_HALO = 1 1
+
+export SIC_CHANNEL       = 10.8
+export SIC_ROW_MARGIN    = 1.08
+export SIC_NORTH_CHANNEL = 10.26
 
 export PLACE_DENSITY     = 0.55
 export MAX_ROUTING_LAYER = M7

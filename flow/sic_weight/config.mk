@@ -31,12 +31,13 @@ SIC_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Floorplan and scan
 # ------------------------------------------------------------
 
-# The first synthesis gave 5,400 um2 of cells, about 6,400 once scan and
-# repair are in, with 5,852 um2 of SRAM: 52% asks for 23,700 um2 of core.
-# The 84 um SRAMs stand on the south edge under a 31 um strip for the bus
-# input registers.
-export DIE_AREA  = 0 0 205.2 115.02
-export CORE_AREA = 0.54 0.54 204.66 114.48
+# Synthesis gives 4,270 um2 of cells, which grew to 4,980 in placement
+# with scan and repair, beside 5,852 um2 of SRAM and 80 um2 of taps: 52%
+# asks for 21,200 um2 of core. The 84 um SRAMs stand on the south edge
+# under a 31 um strip for the bus input registers, so the height stays and
+# the width follows (3,445 sites).
+export DIE_AREA  = 0 0 187.11 115.02
+export CORE_AREA = 0.54 0.54 186.57 114.48
 
 export PLACE_DENSITY     = 0.60
 export MAX_ROUTING_LAYER = M6
