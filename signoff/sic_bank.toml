@@ -25,6 +25,47 @@ name = "shift"
 sdc  = ["constraints/sic_bank_shift.sdc"]
 
 # ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+# The partition's share of each top-level path, as its budgets SDC derives
+# it, with the port drive and load of that SDC. Scan ports have the least.
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name     = "iss_in_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "ret_in_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "bank_id*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "far"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "iss_out_*"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "ret_out_*"
+output_ns = [0.0, 0.650]
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 

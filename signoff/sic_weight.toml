@@ -25,6 +25,66 @@ name = "shift"
 sdc  = ["constraints/sic_weight_shift.sdc"]
 
 # ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+# The partition's share of each top-level path, as its budgets SDC derives
+# it, with the port drive and load of that SDC. Scan ports have the least.
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "rd_*"
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "s_obs_*"
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "m_wgt_*"
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "wiss_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "retw_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "rete_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "obs_head_*"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "gain_*"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "beat_taken"
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "rd_done"
+output_ns = [0.0, 0.650]
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 
