@@ -390,25 +390,40 @@
   // Gain input register to the first weight beat (B)
   localparam int GAIN_TO_BEAT = PORT_OFFSET_EXTRA - 4;
 
-  // The first data pair of the case is sent alone and cut by a core reset
-  // that falls a given number of cycles after its handshake. After the
-  // reset the configuration and preamble are sent again, and the same pair
-  // then gives the case's first packet. The cycles swept are those of the
-  // issue registers and of the gain and scale steps of the weight engine.
-  task automatic reset_sweep(input int first, input int port_offset);
-    int     reg_record;
-    int     obs_record;
-    int     gain;
-    int     delays [$];
+  // Sends a pair and returns after its handshake, at a falling edge.
+  task automatic send_pair(input int reg_record, input int obs_record);
     longint reg_before;
     longint obs_before;
 
-    reg_record = first;
-    obs_record = first;
-    while (kind_of(reg_record) != KIND_REG)
-      reg_record++;
-    while (kind_of(obs_record) != KIND_OBS)
-      obs_record++;
+    reg_before = reg_taken;
+    obs_before = obs_taken;
+    reg_queue.push_back(reg_record);
+    obs_queue.push_back(obs_record);
+    while (reg_taken == reg_before || obs_taken == obs_before)
+      @(negedge clk);
+  endtask
+
+  // The first data pair of the case is sent alone and cut by a core reset
+  // that falls a given number of cycles after its handshake. After the
+  // reset the configuration and preamble are sent again, and the first two
+  // pairs then give the case's first two packets. The cycles swept are
+  // those of the issue registers and of the gain and scale steps of the
+  // weight engine. The second pair follows the first by a spacing that
+  // changes with each reset.
+  task automatic reset_sweep(input int first, input int port_offset);
+    int reg_record [2];
+    int obs_record [2];
+    int gain;
+    int delays [$];
+
+    for (int p = 0; p < 2; p++) begin
+      reg_record[p] = (p == 0) ? first : reg_record[0] + 1;
+      obs_record[p] = (p == 0) ? first : obs_record[0] + 1;
+      while (kind_of(reg_record[p]) != KIND_REG)
+        reg_record[p]++;
+      while (kind_of(obs_record[p]) != KIND_OBS)
+        obs_record[p]++;
+    end
 
     gain = port_offset - GAIN_TO_BEAT;
     for (int d = 1; d <= 8; d++)
@@ -421,12 +436,7 @@
       repeat (40) @(posedge clk);
       @(negedge clk);
       beat_limit = beat_position;
-      reg_before = reg_taken;
-      obs_before = obs_taken;
-      reg_queue.push_back(reg_record);
-      obs_queue.push_back(obs_record);
-      while (reg_taken == reg_before || obs_taken == obs_before)
-        @(negedge clk);
+      send_pair(reg_record[0], obs_record[0]);
       repeat (delays[k]) @(posedge clk);
       #(0.25 * clk_period_ns);
       rst_n = 1'b0;
@@ -438,15 +448,16 @@
       run_script(0, first);
       wait_sources_idle();
       beat_position = 0;
-      beat_limit    = 4;
-      reg_queue.push_back(reg_record);
-      obs_queue.push_back(obs_record);
-      while (beat_position < 4 && cycle < watchdog_cycles)
+      beat_limit    = 8;
+      send_pair(reg_record[0], obs_record[0]);
+      repeat (34 + k - 1) @(negedge clk);
+      send_pair(reg_record[1], obs_record[1]);
+      while (beat_position < 8 && cycle < watchdog_cycles)
         @(posedge clk);
     end
     expect_quiet(200);
-    $display("core reset swept over %0d cycles of an isolated update (gain at handshake + %0d)",
-             delays.size(), gain);
+    $display("core reset swept over %0d cycles of an isolated update (gain at handshake + %0d), pair spacing 34 to %0d",
+             delays.size(), gain, 33 + delays.size());
   endtask
 
   // ------------------------------------------------------------
