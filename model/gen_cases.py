@@ -222,6 +222,11 @@ class Case:
         self.drained = True
         self.recent_reg_last = []
 
+    def pause(self, idle):
+        """Idles after the last handshake, without waiting for beats."""
+        self.barrier()
+        self.inputs.append(KIND_WAIT << 280 | idle << 32)
+
     def write(self, addr, data):
         self.barrier()
         if addr in SHADOW_ADDRESSES:
@@ -376,11 +381,13 @@ def bound_and_limits(case, stimulus, symbol):
     from the given one.  RBs 0 to 3 start with a weak regressor, so that s < f on
     a fresh P and the trace bound fires, then take full-rank ones, on which it
     does not.  RBs 4 to 7 get a weak regressor against observations near full
-    scale, so that chain 0 saturates at -32768 and chain 1 at 32767."""
+    scale, so that real and imaginary parts saturate at both limits."""
     case.write(sm.ADDR_SUBBAND1, 0 | 7 << 16)
     case.pair([(0, 0)] * 8, [(0, 0)] * 2, sm.make_tag(0, 100, 0, symbol), 1)
 
     weak = [(400, -300), (0, 0), (0, 0), (250, 100), (0, 0), (0, 0), (0, 0), (-150, 200)]
+    strong = [[(-32000, 20000), (32000, -25000)], [(20000, -32000), (-25000, 32000)],
+              [(-32000, -32000), (32000, 32000)], [(32000, -32000), (-32000, 32000)]]
     order = interleaved(0, 7)
     for step in range(2):
         for index, (rb, pair) in enumerate(order):
@@ -396,7 +403,7 @@ def bound_and_limits(case, stimulus, symbol):
                 x = [(0, 0)] * 8
                 x[rb - 4] = (1200, -700)
                 x[(rb - 2) % 8] = (300, 0)
-                d = [(-32000, 20000), (32000, -25000)]
+                d = strong[rb - 4]
             case.pair(x, d, tag, last)
     case.readout(130, 0)
     case.readout(133, 1)
@@ -484,7 +491,8 @@ def trace_tie(case, stimulus, symbol):
     """Carrier 1 RBs 8 to 11 (contexts 136 to 139, one in each bank) at lambda
     0.5: an update with x = 0 leaves P = D I, P_INIT is raised to D + m, and the
     next update meets the trace bound with equality, so C is kept.  Full-rank
-    updates after it show the new P in the weights."""
+    updates after it show the new P in the weights.  The last symbol spaces
+    its pairs 34 to 58 cycles apart."""
     x_tie, pinit, m = tied_regressor(0x8001, random.Random(7))
     case.write(sm.ADDR_P_INIT, pinit)
     case.write(sm.ADDR_LAMBDA, 0x8001)
@@ -503,6 +511,15 @@ def trace_tie(case, stimulus, symbol):
         x = x_tie if pair == 0 else quantize(stimulus.full_rank())
         case.pair(x, stimulus.observe((1, rb), x), sm.make_tag(1, rb, pair, symbol + 2),
                   index == len(items) - 1)
+
+    # Pairs on the four banks in turn, each handshake 34 to 58 cycles after
+    # the last, so that errors meet the beat writes of the update before.
+    for gap in range(34, 59):
+        rb = 8 + gap % 4
+        x = quantize(stimulus.full_rank())
+        tag = sm.make_tag(1, rb, (gap - 34) // 4 % 6, symbol + 3)
+        case.pair(x, stimulus.observe((1, rb), x), tag, gap == 58)
+        case.pause(gap)
 
     for update in case.model.updates[first:first + 4]:
         result = update.result
@@ -535,10 +552,10 @@ def case_x0_rank1():
     trace_tie(case, stimulus, 87)
 
     fired = [u.ctx for u in case.model.updates if u.result.trace_rule]
-    saturated = {value for u in case.model.updates if u.ctx >= 132
-                 for chain in u.w for tap in chain for value in tap if value in (-32768, 32767)}
+    saturated = {(part, tap[part]) for u in case.model.updates if 132 <= u.ctx < 136
+                 for chain in u.w for tap in chain for part in range(2) if tap[part] in (-32768, 32767)}
     assert set(fired) >= {128, 129, 130, 131}, f"x0_rank1: trace bound fired on {sorted(set(fired))}"
-    assert saturated == {-32768, 32767}, f"x0_rank1: weights saturated at {sorted(saturated)}"
+    assert len(saturated) == 4, f"x0_rank1: weights saturated at {sorted(saturated)} (part, value)"
     return case
 
 
