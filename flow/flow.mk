@@ -287,8 +287,12 @@ ci-flow: $(addprefix ci-flow-early-,$(FLOW_LEVELS)) ci-flow-demo
 ci-flow-early-sic_bank: global-sic_bank
 	signoff run signoff/sic_bank.toml --early $(call flow_dir,sic_bank)/global.odb --out $(FLOW_EARLY)/sic_bank_early -j 4
 
-ci-flow-early-sic_weight ci-flow-early-sic_top: ci-flow-early-%: synth-%
-	signoff run signoff/$*.toml --early $(call flow_dir,$*)/synth.v --out $(FLOW_EARLY)/$*_early -j 4
+ci-flow-early-sic_weight: synth-sic_weight
+	signoff run signoff/sic_weight.toml --early $(call flow_dir,sic_weight)/synth.v --out $(FLOW_EARLY)/sic_weight_early -j 4
+
+# The top has no partition views in CI, so its early configuration leaves them out.
+ci-flow-early-sic_top: synth-sic_top
+	signoff run signoff/sic_top_early.toml --early $(call flow_dir,sic_top)/synth.v --out $(FLOW_EARLY)/sic_top_early -j 4
 
 ci-flow-demo: global-sic_bank
 	$(MAKE) --no-print-directory FLOW_DEMO_LEVEL=sic_bank FLOW_DEMO_DB=$(call flow_dir,sic_bank)/global.odb check-demo
