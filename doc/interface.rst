@@ -232,7 +232,9 @@ acknowledge has returned. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz a
 transfer takes 5 ``pclk`` cycles, the setup cycle and an access phase with 3
 wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
 which ``apb_pready`` is 1. A master must wait for ``apb_pready`` and not count
-cycles.
+cycles. Between transfers ``apb_prdata`` holds the data of the last completed
+transfer, and it reads 0 after the APB reset until the first transfer
+completes.
 
 A transfer starts on ``apb_psel`` alone, and ``apb_penable`` is not read.
 A write takes effect in the core before ``apb_pready`` rises, and a read

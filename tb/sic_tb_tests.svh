@@ -29,6 +29,11 @@
   task automatic start_up();
     #(97.3);
     presetn = 1'b1;
+
+    // Idle read data after the APB reset
+    repeat (2) @(posedge pclk);
+    if (apb_prdata !== 32'h0)
+      fail($sformatf("apb_prdata is 0x%08h after reset, before any transfer", apb_prdata));
     #(11.1);
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
