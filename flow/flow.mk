@@ -24,9 +24,11 @@ FLOW_SCRIPTS  = $(FLOW_ROOT)/flow/scripts
 flow_dir     = $(abspath $(FLOW_BUILD)/$(1))
 flow_results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 
+# ORFS steps of one level run one after another (-j 1), because its own
+# rules do not order every step under a parallel make.
 # ORFS runs each step in the project's root, so SDC paths resolve alike in
 # the flow and at sign-off.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          FLOW_HOME=$(FLOW_HOME) \
          DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
          WORK_HOME=$(call flow_dir,$(1)) \
