@@ -33,10 +33,7 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
-# ABC maps for 750 ps, not the full period, because clock-to-output, setup,
-# uncertainty, derates and wires take about 250 ps of every register path.
-# Mapped for 1000 ps, the multipliers came out as ripple carry chains.
-export ABC_CLOCK_PERIOD_IN_PS  = 750
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
 # ------------------------------------------------------------
 # Corners
