@@ -28,7 +28,7 @@ DR-2  Contexts 4 (bank 0) and 5 (bank 1) both      Serious  ``ret_*`` carries th
       old weights.
 DR-3  Ascending subcarrier order issues the six    Serious  Bank-interleaved order is a stated     workload, ascending
       updates of one RB back to back to one bank,           condition on both neighbours, with the
-      about 107,000 cycles a symbol against                 cost of a reorder window (19 pairs,
+      about 114,000 cycles a symbol against                 cost of a reorder window (19 pairs,
       35,700.                                               6,764 bits) given.
 DR-4  With the skid buffer full, handshake to      Serious  A round-trip monitor for each bank,    workload, isolated
       issue varies by tens of cycles, so a round            read over APB. The fixed offsets A and
@@ -56,8 +56,10 @@ DR-9  The last x^H pi term waited for pi_7 and     Serious  The ``ret_out`` regi
       then the full multiplier pipeline, and a              point, the top adds no return          2 and rebuilt at 3,
       registered merge at the near bank added a             register, a real unit forms x^H pi row isolated
       cycle, so the round trip was 56 to 57                 by row and the reciprocal takes at
-      cycles.                                               most 5 cycles. ``ROUND_TRIP`` is 50 at
-                                                            ``CMULTS`` = 2 and 42 at 3.
+      cycles.                                               most 5 cycles. Each 24x16 multiply
+                                                            takes two registered stages.
+                                                            ``ROUND_TRIP`` is 52 at ``CMULTS`` = 2
+                                                            and 44 at 3.
 DR-10 About 4,900 SRAM inputs need 50 to 60 ps of  Serious  Each SRAM is clocked about 50 ps ahead sic_bank and sic_weight
       hold at FF, which takes 10,000 to 25,000              of its drivers. The planned sizes      clock tree (hold
       hold buffers outside the cell count.                  include hold and clock-tree buffers.   buffers), placed cell
@@ -171,13 +173,15 @@ loaded from the        ``iss_in`` register, the far bank's                  T + 
 ``iss_in`` ports       input register holds an operation at                 arrive at T + RT
                        T + 3, one cycle after the near bank's
                        delayed start, so its gain arrives one
-                       cycle later (51 against 50).
-Weight SRAM quarters   The forbidden read delta moves from 49   none found  no issue held back,    workload at both
-visited 4 cycles apart to 56 (41 to 48 at ``CMULTS`` = 3).                  interval stays 80 and  ``CMULTS`` values
-(``W_UPD_READ`` 1 to   Bank-interleaved issues are 17, 29, 34,              68
-8)                     46, 51, 63 or at least 80 cycles apart
-                       (multiples of 17 at 3), so neither
-                       forbidden delta falls on an issue.
+                       cycle later (53 against 52).
+Weight SRAM quarters   The forbidden read delta moves from 51   none found  no issue held back,    workload at both
+visited 4 cycles apart to 58 (43 to 50 at ``CMULTS`` = 3).                  interval stays 86 and  ``CMULTS`` values
+(``W_UPD_READ`` 1 to   Bank-interleaved issues are 17, 34, 35,              72
+8)                     51, 52, 69 or at least 86 cycles apart
+                       (17, 21, 34, 38, 51, 55 or at least 72
+                       at 3), so neither forbidden delta, 58
+                       and 64 (50 and 56 at 3), falls on an
+                       issue.
 Error ring and 24-beat An error is written by T + 27 and read   none found  ring of four words     workload,
 output queue in the    at T + RT, so with issues 17 apart at                suffices, no credit    backpressure
 two-port SRAM          most two wait. A beat write takes two                stall

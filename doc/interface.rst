@@ -178,9 +178,9 @@ the previous one. The table below gives the cost.
 ================================================== ============== ==============
 Figure                                             CMULTS = 2     CMULTS = 3
 ================================================== ============== ==============
-Cycles for one RB (5 same-bank spacings + 17)      417            347
-Cycles for one symbol of 256 RBs                   106,752        88,832
-Against the 35,700 cycles of a symbol              3.0 times      2.5 times
+Cycles for one RB (5 same-bank spacings + 17)      447            377
+Cycles for one symbol of 256 RBs                   114,432        96,512
+Against the 35,700 cycles of a symbol              3.2 times      2.7 times
 ================================================== ============== ==============
 
 Accepting ascending order at full rate would need a reorder window that holds
@@ -202,10 +202,10 @@ credit full. The table below gives its offsets.
 Interval                                               CMULTS = 2         CMULTS = 3
 ====================================================== ================== ==============
 A: handshake H to issue T                              4                  4
-``ROUND_TRIP``: issue to gain at the weight engine     50                 42
+``ROUND_TRIP``: issue to gain at the weight engine     52                 44
 B: gain to the first beat with ``m_wgt_tvalid`` = 1    19                 19
-H to the first weight beat (A + ``ROUND_TRIP`` + B)    73                 65
-H to the last weight beat (beat 3)                     85                 77
+H to the first weight beat (A + ``ROUND_TRIP`` + B)    75                 67
+H to the last weight beat (beat 3)                     87                 79
 ====================================================== ================== ==============
 
 Offset A is made of four registered steps. In cycle H + 1 both heads are in

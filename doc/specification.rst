@@ -35,19 +35,20 @@ of P further. Section 2 defines the integer arithmetic exactly, and the
 reference model and the RTL must agree with it bit for bit.
 
 The design is built in ASAP7 at 1.0 GHz as three levels, which the table below
-lists. The synthesized counts are those of Yosys mapping to the kit's cells,
-before scan insertion, clock tree and hold buffers, at ``CMULTS`` = 2.
+lists with their cell counts at ``CMULTS`` = 2. The flow's synthesis (ORFS,
+with ABC mapping for speed and no SLVT cells) gives the flow counts. The Yosys
+counts come from Yosys mapping to the kit's cells before the flow was set up.
+Neither includes scan insertion, clock tree or hold buffers.
 
-============== ================ ====== ======= =========== ================================
-Level          Module           Copies Planned Synthesized Macros
-                                       cells   cells
-============== ================ ====== ======= =========== ================================
-Top            ``sic_top``      1      10,000  about 5,500 none of its own
-Matrix bank    ``sic_bank``     4      22,000  about       4 x ``fakeram7_64x256``
-                                               37,200
-Weight engine  ``sic_weight``   1      20,000  about       4 x ``fakeram_256x128``,
-                                               23,400      1 x ``fakeregfile_64x64``
-============== ================ ====== ======= =========== ================================
+============== ================ ====== ======= ====== =========== ================================
+Level          Module           Copies Planned Flow   Yosys       Macros
+                                       cells   cells  cells
+============== ================ ====== ======= ====== =========== ================================
+Top            ``sic_top``      1      10,000         about 5,500 none of its own
+Matrix bank    ``sic_bank``     4      22,000  59,272 37,184      4 x ``fakeram7_64x256``
+Weight engine  ``sic_weight``   1      20,000  41,474 23,401      4 x ``fakeram_256x128``,
+                                                                  1 x ``fakeregfile_64x64``
+============== ================ ====== ======= ====== =========== ================================
 
 The bank instances are ``u_bank0`` to ``u_bank3`` and the weight engine is
 ``u_weight``. The planned unique logic is 52,000 cells, and the planned placed
@@ -55,9 +56,9 @@ total is about 118,000 cells with 21 macros. The planned sizes include hold
 and clock-tree buffers.
 
 The size parameter ``CMULTS`` is the number of complex multipliers in each
-bank engine, 2 or 3. It is set in ``sic_pkg`` to the value whose synthesized
-cell count lies nearest the plan, which is 2. At 3 the synthesized bank is
-about 46,700 cells. The RTL builds at both values, and every schedule in this
+bank engine, 2 or 3. It is set in ``sic_pkg`` to the value whose Yosys cell
+count lies nearest the plan, which is 2. At 3 the Yosys count of the bank is
+46,699 cells. The RTL builds at both values, and every schedule in this
 document is given for both.
 
 Context mapping
@@ -316,11 +317,11 @@ free. The constants live in ``sic_pkg``, and the table below gives their values.
 ======================= =================================================== ========== ==========
 Constant                Meaning                                             CMULTS = 2 CMULTS = 3
 ======================= =================================================== ========== ==========
-``BANK_LAT``            bank start to its ``ret_out`` register               46         38
-``BANK_BUSY``           bank start to the earliest next start                80         66
-``READP_BUSY``          ``BANK_LAT + 1``, cycles a READ_P keeps its bank     47         39
+``BANK_LAT``            bank start to its ``ret_out`` register               48         40
+``BANK_BUSY``           bank start to the earliest next start                86         72
+``READP_BUSY``          ``BANK_LAT + 1``, cycles a READ_P keeps its bank     49         41
                         busy
-``ROUND_TRIP``          ``BANK_LAT + 4``, issue to the gain input register   50         42
+``ROUND_TRIP``          ``BANK_LAT + 4``, issue to the gain input register   52         44
 ``W_ERR_READ``          issue to the w read of quarter 0, error pass         2          2
 ``W_UPD_READ``          gain register to the w read of quarter 0, update     8          8
                         pass
@@ -343,13 +344,13 @@ weight engine ``wiss`` register
 Far bank ``iss_in`` register (far bank start)      T + 2                     T + 2      T + 2
 w read of the error pass, quarter 0                T + ``W_ERR_READ``        T + 2      T + 2
 Near bank start                                    T + 3                     T + 3      T + 3
-Far bank ``ret_out`` register                      T + 2 + ``BANK_LAT``      T + 48     T + 40
-Near bank ``ret_out`` register (either result)     T + 3 + ``BANK_LAT``      T + 49     T + 41
-Weight engine gain input register                  T + RT                    T + 50     T + 42
-w read of the update pass, quarter 0               T + RT + ``W_UPD_READ``   T + 58     T + 50
-w write, quarter 0                                 T + RT + ``W_WRITE``      T + 64     T + 56
-First weight beat offered on ``m_wgt``             T + RT + 19               T + 69     T + 61
-Bank write-back of P                               S + ``BANK_BUSY`` - 1     S + 79     S + 65
+Far bank ``ret_out`` register                      T + 2 + ``BANK_LAT``      T + 50     T + 42
+Near bank ``ret_out`` register (either result)     T + 3 + ``BANK_LAT``      T + 51     T + 43
+Weight engine gain input register                  T + RT                    T + 52     T + 44
+w read of the update pass, quarter 0               T + RT + ``W_UPD_READ``   T + 60     T + 52
+w write, quarter 0                                 T + RT + ``W_WRITE``      T + 66     T + 58
+First weight beat offered on ``m_wgt``             T + RT + 19               T + 71     T + 63
+Bank write-back of P                               S + ``BANK_BUSY`` - 1     S + 85     S + 71
 ================================================== ========================= ========== ==========
 
 RT stands for ``ROUND_TRIP``. Inside ``BANK_LAT`` the engine reads all four
@@ -419,21 +420,24 @@ which the single-port weight SRAMs serve an earlier update.
 =================================================== ============================================ ========== ==========
 Rule                                                Value                                        CMULTS = 2 CMULTS = 3
 =================================================== ============================================ ========== ==========
-Same-bank spacing of two updates                    max(``BANK_BUSY``, RT + ``W_WRITE`` -        80         66
+Same-bank spacing of two updates                    max(``BANK_BUSY``, RT + ``W_WRITE`` -        86         72
                                                     ``W_ERR_READ`` + 1)
-Spacing after a READ_P to the same bank             ``READP_BUSY``                               47         39
-Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         56         48
-Forbidden delta (w write)                           RT + ``W_WRITE`` - ``W_ERR_READ``            62         54
+Spacing after a READ_P to the same bank             ``READP_BUSY``                               49         41
+Forbidden delta (update-pass read)                  RT + ``W_UPD_READ`` - ``W_ERR_READ``         58         50
+Forbidden delta (w write)                           RT + ``W_WRITE`` - ``W_ERR_READ``            64         56
 =================================================== ============================================ ========== ==========
 
-A bank is ready when the same-bank spacing has passed since its last update,
+The same-bank spacing is ``BANK_BUSY`` at both values, since the weight
+write-back term (65 and 57) is the shorter. A bank is ready when the same-bank
+spacing has passed since its last update,
 and ``READP_BUSY`` cycles after a READ_P. The forbidden deltas count from
 earlier UPDATE operations and hold back an UPDATE or a READ_W, which read w at
 T + ``W_ERR_READ``. READ_P and DROP_OBS do not read w and are not subject to
-them. In bank-interleaved order neither forbidden delta falls on an issue. At
-``CMULTS`` = 2 the issues lie at the offsets 0, 17, 34 and 51 in every 80
-cycles, so two issues are 17, 29, 34, 46, 51, 63 or at least 80 cycles apart,
-and at 3 they lie at multiples of 17 cycles.
+them. In bank-interleaved order neither forbidden delta falls on an issue.
+The issues lie at the offsets 0, 17, 34 and 51 in every ``BANK_BUSY`` cycles.
+At ``CMULTS`` = 2 two issues are therefore 17, 34, 35, 51, 52, 69 or at least
+86 cycles apart, and at 3 they are 17, 21, 34, 38, 51, 55 or at least 72
+cycles apart.
 
 Latency and throughput
 ======================
@@ -445,7 +449,10 @@ The round trip from issue to the gain at the weight engine is at most 56
 cycles and the same for every bank. The table below is the budget for a far
 bank, with the steps of ``BANK_LAT`` as the engine schedules them. With
 ``CMULTS`` units, each unit holds SLOTS = ceil(8 / ``CMULTS``) rows (4 or 3),
-and a row takes 8 product cycles.
+and a row takes 8 product cycles. The unit pipeline fetches, forms the 16x16
+and 8x16 partial products of each 24x16 multiply in registers, joins them into
+the products, combines, sums the row in a register and rounds, so the last
+row's pi is ready 13 cycles after its first fetch.
 
 =================================================== ========== ==========
 Step                                                CMULTS = 2 CMULTS = 3
@@ -456,18 +463,18 @@ Near bank ``iss_out`` to far bank ``iss_in``        1          1
 SRAM read and unpack into the P register            2          2
 Products of the rows before each unit's last,       24         16
 8 x (SLOTS - 1)
-Last row through the unit pipeline to pi            11         11
+Last row through the unit pipeline to pi            13         13
 Last x^H pi terms, sum and lambda                   3          3
 Reciprocal                                          5          5
 Far bank ``ret_out`` register                       1          1
 Near bank ``ret_out`` register                      1          1
 Weight engine gain input register                   1          1
-Total (``ROUND_TRIP``)                              50         42
-Margin to 56 cycles                                 6          14
+Total (``ROUND_TRIP``)                              52         44
+Margin to 56 cycles                                 4          12
 =================================================== ========== ==========
 
 The six steps from the SRAM read to the far bank's ``ret_out`` register make
-up ``BANK_LAT`` (46 and 38). A near bank's start delay of two cycles replaces
+up ``BANK_LAT`` (48 and 40). A near bank's start delay of two cycles replaces
 the two cycles of forwarding, so its total is the same.
 
 Bank interval and symbol
@@ -482,23 +489,25 @@ figures.
 =================================================== ================== ==================
 Figure                                              CMULTS = 2         CMULTS = 3
 =================================================== ================== ==================
-Update interval of one bank (goal at most 90)       80                 68
-Last issue after the first                          30,691             26,095
-Last weight beat after the first regressor          30,776             26,172
+Update interval of one bank (goal at most 90)       86                 72
+Last issue after the first                          32,989             27,627
+Last weight beat after the first regressor          33,076             27,706
 handshake
-Margin to 35,700 cycles                             4,924              9,528
+Margin to 35,700 cycles                             2,624              7,994
 =================================================== ================== ==================
 
-At ``CMULTS`` = 2 the bank sets the interval (80 against the 68 of four issue
-slots), and at 3 the issue spacing of the weight engine sets it. The last issue
-is the 384th update of bank 3, at 3 x 17 + 383 x interval. The first issue
-follows the first handshake by A = 4 cycles, and the last beat (beat 3) follows
-the last issue by RT + B + 12 cycles, with B = 19 (interface specification,
-section 4).
+The bank sets the interval at both values (86 and 72 against the 68 of four
+issue slots). The last issue is the 384th update of bank 3, at
+3 x 17 + 383 x interval. The first issue follows the first handshake by A = 4
+cycles, and the last beat (beat 3) follows the last issue by RT + B + 12
+cycles, with B = 19 (interface specification, section 4). The symbol is
+therefore A + 3 x 17 + 383 x interval + RT + B + 12 cycles, which is
+4 + 51 + 32,938 + 52 + 19 + 12 = 33,076 at ``CMULTS`` = 2 and
+4 + 51 + 27,576 + 44 + 19 + 12 = 27,706 at 3.
 
 An update holds its 4 beats of credit from its issue until the cycle after
 its beat 3 is taken, which is RT + B + 14 cycles when the sink does not stall
-(83 at ``CMULTS`` = 2 and 75 at 3). In bank-interleaved order at most five
+(85 at ``CMULTS`` = 2 and 77 at 3). In bank-interleaved order at most five
 updates fall in that time, so at most 20 of the 24 beats are held and the
 credit never delays an issue.
 
@@ -510,29 +519,30 @@ Bench figures
 -------------
 
 The top-level bench prints the figures below, which the top's locked limits
-hold as goals. The measured values are from the bench's workload run (one
-symbol of 1536 updates in bank-interleaved order), its isolated run and its
-ascending run, at ``CMULTS`` = 2.
+hold as goals. The measured values come from the sign-off bench run
+(``signoff run --only bench``) at commit 44d029e, at ``CMULTS`` = 2. They are
+taken from the bench's workload run (one symbol of 1536 updates in
+bank-interleaved order), its isolated run and its ascending run.
 
 ==================================== ================================================= ========== ========
 Figure                               Meaning                                           Goal       Measured
 ==================================== ================================================= ========== ========
-``update_interval_cycles``           mean cycles between issues to one bank, worst     at most 90 80
+``update_interval_cycles``           mean cycles between issues to one bank, worst     at most 90 86
                                      bank, rounded up
-``symbol_cycles``                    first regressor handshake to last weight beat of  at most    30,791
+``symbol_cycles``                    first regressor handshake to last weight beat of  at most    33,091
                                      one symbol                                        35,700
-``round_trip_cycles``                longest issue-to-gain latency of any bank         at most 56 50
+``round_trip_cycles``                longest issue-to-gain latency of any bank         at most 56 52
 ``round_trip_spread_cycles``         longest minus shortest issue-to-gain latency over 0          0
                                      all banks
-``isolated_offset_cycles``           handshake to first weight beat of an isolated     A + RT + B 73
+``isolated_offset_cycles``           handshake to first weight beat of an isolated     A + RT + B 75
                                      update
-``ascending_update_interval_cycles`` as ``update_interval_cycles``, ascending order    none       220
-``ascending_symbol_cycles``          as ``symbol_cycles``, 72 updates (12 RBs) in      none       5,087
+``ascending_update_interval_cycles`` as ``update_interval_cycles``, ascending order    none       236
+``ascending_symbol_cycles``          as ``symbol_cycles``, 72 updates (12 RBs) in      none       5,449
                                      ascending order
 ==================================== ================================================= ========== ========
 
-The measured symbol is 15 cycles longer than the 30,776 computed above, and
-the ascending case takes about 424 cycles for each RB against the 417 of the
+The measured symbol is 15 cycles longer than the 33,076 computed above, and
+the ascending case takes about 454 cycles for each RB against the 447 of the
 interface specification (section 3).
 
 The issue cycle is not visible at the ports under load, so the two round-trip
