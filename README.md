@@ -46,8 +46,9 @@ Closed on this commit:
   Yosys mapping before the flow gave 37,184 bank cells at `CMULTS` = 2 and
   46,699 at 3, so 2 is the value nearest the plan.
 - Testbench of twelve runs, all passing on the RTL at every level; mutant
-  checks pass at every level, and coverage passes at the bank and weight
-  engine (lines and branches at least 90%).
+  checks pass at every level. Coverage passed at the bank and weight engine
+  (lines and branches at least 90%) on the RTL before commit eda798f and has
+  not been run since, nor at the top.
 - Constraints for both modes at every level; synthesis and placement of all
   three levels; `--early` sign-off runs pass at every level in CI.
 
