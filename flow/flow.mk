@@ -225,7 +225,8 @@ flow: flow-place
 define flow_global
 $(call flow_dir,$(1))/global.odb: $(call flow_dir,$(1))/place.key
 	$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(call flow_results,$(1))/3_3_place_gp.odb $$@
+	SIC_FROM=$(call flow_results,$(1))/3_3_place_gp.odb SIC_TO=$$@ \
+	  openroad -no_splash -exit $(FLOW_SCRIPTS)/connect_supplies.tcl > $(call flow_dir,$(1))/connect_supplies.log 2>&1
 
 $(call flow_dir,$(1))/global_check.rpt: $(call flow_dir,$(1))/global.odb flow/scripts/check_place.tcl
 	rm -f $$@.new
