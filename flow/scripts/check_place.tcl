@@ -194,9 +194,13 @@ foreach inst [$block getInsts] {
 if {$unconnected > 5} {
   fail "[expr {$unconnected - 5}] more supply pins are unconnected"
 }
+# Cells of a global placement are not on their rows yet, so the grid's
+# connectivity to them is judged only on a legal placement.
 foreach net {VDD VSS} {
   if {[$block findNet $net] eq "NULL"} {
     fail "supply net $net is missing"
+  } elseif {[info exists ::env(SIC_LEGAL)] && !$::env(SIC_LEGAL)} {
+    note "supply net $net: grid connectivity left to detailed placement"
   } elseif {[catch {check_power_grid -net $net} message]} {
     fail "supply net $net: $message"
   }
