@@ -36,3 +36,11 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 3.0
+
+# ------------------------------------------------------------
+# Outline at RTL freeze (54% utilisation)
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 26870

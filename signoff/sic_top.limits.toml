@@ -84,3 +84,11 @@ max    = 56
 [[goal]]
 figure = "bench_round_trip_spread_cycles"
 max    = 0
+
+# ------------------------------------------------------------
+# Outline at RTL freeze (partitions, channels and strip)
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 159270

@@ -37,3 +37,11 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128   = 4.0
 macro_mw.fakeregfile_64x64 = 2.0
+
+# ------------------------------------------------------------
+# Outline at RTL freeze (52% utilisation)
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21530
