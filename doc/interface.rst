@@ -201,18 +201,19 @@ credit full. The table below gives its offsets.
 ====================================================== ================== ==============
 Interval                                               CMULTS = 2         CMULTS = 3
 ====================================================== ================== ==============
-A: handshake H to issue T                              4                  4
+A: handshake H to issue T                              5                  5
 ``ROUND_TRIP``: issue to gain at the weight engine     52                 44
 B: gain to the first beat with ``m_wgt_tvalid`` = 1    19                 19
-H to the first weight beat (A + ``ROUND_TRIP`` + B)    75                 67
-H to the last weight beat (beat 3)                     87                 79
+H to the first weight beat (A + ``ROUND_TRIP`` + B)    76                 68
+H to the last weight beat (beat 3)                     88                 80
 ====================================================== ================== ==============
 
-Offset A is made of four registered steps. In cycle H + 1 both heads are in
-their buffers and the pair is evaluated (tag compare, subband and context).
-In H + 2 the group of 16 valid bits that holds the context is looked up, in
-H + 3 the issue is decided, and in H + 4 the issue register holds the
-operation. Offset B is the weight engine's update pass up to the first beat
+Offset A is made of five registered steps. In cycle H + 1 the regressor is in
+its buffer and the observation in the weight engine's port register; in H + 2
+both heads are in their buffers and the pair is evaluated (tag compare,
+subband and context). In H + 3 the group of 16 valid bits that holds the
+context is looked up, in H + 4 the issue is decided, and in H + 5 the issue
+register holds the operation. Offset B is the weight engine's update pass up to the first beat
 (specification, section 3.4).
 
 Under load the time from handshake to issue varies, so the round trip is read

@@ -87,6 +87,9 @@ export SIC_SRAM_REACH         = 60
 export SIC_SRAM_GATE          = ICGx8DC_ASAP7_75t_L
 export SIC_GATE_SKEW_CELL     = BUFx4_ASAP7_75t_L
 export SIC_GATE_SKEW_BUFFERS  = 4
+export SIC_BRANCH_CELL        = BUFx4_ASAP7_75t_L
+export SIC_BRANCH_WINDOW      = 10
+export SIC_BRANCH_BUFFERS     = 6
 
 # ------------------------------------------------------------
 # Routing and reports

@@ -37,6 +37,10 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          SIC_BLOCKS=$(abspath $(FLOW_BUILD)) \
          DONT_USE_CELLS='$(FLOW_DONT_USE)' \
          $(2)
+# Detailed routing of a partition peaks at about 25 GB, so routes of
+# different levels wait for each other under one lock.
+FLOW_ROUTE_LOCK = flock $(abspath $(FLOW_BUILD))/.detailed_route.lock
+
 orfs_synth = $(call orfs,$(1),DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' SIC_SYNTH=1 $(2))
 
 # ------------------------------------------------------------
@@ -71,19 +75,22 @@ FLOW_PLACE_VARS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SIC
                       SETUP_SLACK_MARGIN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT SIC_SLVT_CAP
 FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE \
                       SKIP_CTS_REPAIR_TIMING SIC_SRAM_EARLY SIC_SRAM_REACH SIC_SRAM_GATE \
-                      SIC_GATE_SKEW_CELL SIC_GATE_SKEW_BUFFERS
+                      SIC_GATE_SKEW_CELL SIC_GATE_SKEW_BUFFERS SIC_BRANCH_CELL SIC_BRANCH_WINDOW \
+                      SIC_BRANCH_BUFFERS SIC_SCAN_CHAINS
 FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
 FLOW_ECO_VARS       = SIC_ECO_SETUP SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
 FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
 
 FLOW_FLOORPLAN_TCL = $(addprefix flow/scripts/,floorplan_util.tcl pins.tcl macro_place.tcl \
-                       top_partitions.tcl scan_swap.tcl tap_clear.tcl pdn.tcl set_rc.tcl)
+                       top_partitions.tcl scan_swap.tcl tap_clear.tcl set_rc.tcl)
+flow_pdn_tcl = flow/scripts/$(if $(filter sic_top,$(1)),pdn_top.tcl,pdn.tcl)
 FLOW_PLACE_TCL     = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl slvt_cap.tcl post_place.tcl)
-FLOW_CTS_TCL       = $(addprefix flow/scripts/,cts_prepare.tcl sram_taps.tcl gate_skew.tcl cts_repair.tcl slvt_cap.tcl)
+FLOW_CTS_TCL       = $(addprefix flow/scripts/,cts_prepare.tcl sram_taps.tcl gate_skew.tcl cts_repair.tcl slvt_cap.tcl \
+                       branch_balance.tcl clock_util.tcl scan_restitch.tcl floorplan_util.tcl)
 FLOW_CTS_TCL_sic_top = $(addprefix flow/scripts/,cts_prepare_top.tcl trunk_top.tcl clock_util.tcl \
                          cts_repair_top.tcl branch_balance.tcl)
-FLOW_CTS_VARS_sic_top = PRE_CTS_TCL POST_CTS_TCL SIC_BRANCH_CELL SIC_BRANCH_WINDOW SIC_BRANCH_BUFFERS \
+FLOW_CTS_VARS_sic_top = PRE_CTS_TCL POST_CTS_TCL \
                         SIC_HOLD_BUFFER_PERCENT SIC_TRUNK_FEED_CELL SIC_TRUNK_DELAY_CELL SIC_TRUNK_WIRE \
                         SIC_TRUNK_WINDOW SIC_TRUNK_STEPS
 
@@ -94,6 +101,13 @@ FLOW_DROP_BLACKBOX_PARAMETERS = s/^(\s*)(sic_bank|sic_weight) \#\(\n.*?\n\s*\) (
 
 .PHONY: FORCE
 FORCE:
+
+# A first attempt that stops on pins without access points names them for
+# a second one, which routes their cells' nets again as well.
+flow_eco = $(FLOW_ROUTE_LOCK) $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/prefinal.odb SIC_SPEF=$(call flow_dir,$(1))/prefinal.spef \
+             SIC_OUT=$(call flow_results,$(1))/5_route.odb SIC_ECO_NO_ACCESS=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
+             RUN_LOG_NAME_STEM=$(3) run)
+flow_eco_log = $(call flow_dir,$(1))/logs/asap7/$(1)/base/$(2).log
 
 # ------------------------------------------------------------
 # Stages of one level
@@ -113,7 +127,7 @@ $(call flow_dir,$(1))/synth.v: $(call flow_dir,$(1))/synth.key
 # The netlist meets the views of macros and partitions first here, since
 # synthesis takes the partitions as black boxes.
 $(call flow_dir,$(1))/floorplan.key: FORCE $(call flow_dir,$(1))/synth.v $(call flow_views,$(1))
-	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/synth.v $(call flow_views,$(1)) $(call FLOW_SDC,$(1)) $(FLOW_FLOORPLAN_TCL),$(FLOW_FLOORPLAN_VARS))
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/synth.v $(call flow_views,$(1)) $(call FLOW_SDC,$(1)) $(FLOW_FLOORPLAN_TCL) $(call flow_pdn_tcl,$(1)),$(FLOW_FLOORPLAN_VARS) PDN_TCL)
 
 # The stock flow copies the SDC at synthesis; the floorplan takes the
 # committed one, so that a change of constraints alone reaches placement.
@@ -146,7 +160,9 @@ $(call flow_dir,$(1))/route.key: FORCE $(call flow_dir,$(1))/cts.odb
 	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/cts.key flow/scripts/slvt_cap.tcl,$(FLOW_ROUTE_VARS))
 
 $(call flow_dir,$(1))/routed.odb: $(call flow_dir,$(1))/route.key
-	$(call orfs,$(1),do-route)
+	$(call orfs,$(1),do-5_1_grt)
+	$(FLOW_ROUTE_LOCK) $(call orfs,$(1),do-5_2_route)
+	$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(call flow_results,$(1))/5_route.odb $$@
 
 $(call flow_dir,$(1))/prefinal.key: FORCE $(call flow_dir,$(1))/routed.odb
@@ -172,8 +188,12 @@ $(call flow_dir,$(1))/eco.key: FORCE $(call flow_dir,$(1))/prefinal.odb
 # router error), the final stage takes the routed database as it was, and
 # says so; sign-off then judges the unmended layout.
 $(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco.key
-	$(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/prefinal.odb SIC_SPEF=$(call flow_dir,$(1))/prefinal.spef \
-	  SIC_OUT=$(call flow_results,$(1))/5_route.odb RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run) || \
+	rm -f $(call flow_dir,$(1))/eco_no_access.txt
+	$(call flow_eco,$(1),,5_4_eco) || \
+	  { sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call flow_eco_log,$(1),5_4_eco) | sort -u \
+	      > $(call flow_dir,$(1))/eco_no_access.txt; \
+	    test -s $(call flow_dir,$(1))/eco_no_access.txt && \
+	    $(call flow_eco,$(1),$(call flow_dir,$(1))/eco_no_access.txt,5_4_eco_retry); } || \
 	  { echo "flow: the ECO of $(1) did not finish clean; the final stage takes the routed database"; \
 	    cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; }
 	$(call orfs,$(1),do-finish do-gds)

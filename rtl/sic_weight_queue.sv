@@ -220,24 +220,34 @@ module sic_weight_queue (
   logic [9:0]   out_user_q;
   logic         out_last_q;
 
+  // The port's ready is registered with the handshake and no enable, so the
+  // input pin drives one flop. A beat taken at an edge is known from the next
+  // cycle on: valid is held low in that cycle, and the register is free again.
+  // A beat needs three cycles of reads, so this costs no throughput.
+  logic taken_q;
+
   // Valid is cut by the raw reset so no beat is handed over during a reset.
-  assign m_wgt_tvalid = out_valid_q && rst_n && rst_raw_n;
+  assign m_wgt_tvalid = out_valid_q && !taken_q && rst_n && rst_raw_n;
   assign taken        = m_wgt_tvalid && m_wgt_tready;
-  assign out_free     = !out_valid_q || taken;
+  assign out_free     = !out_valid_q || taken_q;
+
+  always_ff @(posedge clk) begin
+    taken_q <= taken;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_last_q  <= 1'b0;
-      beat_taken  <= 1'b0;
     end else begin
-      out_valid_q <= load_out || (out_valid_q && !taken);
-      beat_taken  <= taken;
+      out_valid_q <= load_out || (out_valid_q && !taken_q);
       if (load_out) begin
         out_last_q <= (read_entry_q[1:0] == 2'd3);
       end
     end
   end
+
+  assign beat_taken = taken_q;
 
   always_ff @(posedge clk) begin
     if (load_out) begin

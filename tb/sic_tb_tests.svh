@@ -324,7 +324,7 @@
   // ------------------------------------------------------------
 
   // A + B: port offset from regressor handshake to first weight beat beyond the round trip
-  localparam int PORT_OFFSET_EXTRA = 23;
+  localparam int PORT_OFFSET_EXTRA = 24;
 
   task automatic test_isolated();
     longint offset [BANKS];
@@ -396,14 +396,15 @@
     expect_round_trips_clear("RT_BANK after RT_CLEAR");
 
     reset_sweep(first, int'(offset[int'(exp_rec[beat_record[0]][131:130])]));
+    pop_arrival_sweep(first);
   endtask
 
   // ------------------------------------------------------------
   // Core reset in each cycle of an isolated update
   // ------------------------------------------------------------
 
-  // Gain input register to the first weight beat (B)
-  localparam int GAIN_TO_BEAT = PORT_OFFSET_EXTRA - 4;
+  // Gain input register to the first weight beat (B), A being 5
+  localparam int GAIN_TO_BEAT = PORT_OFFSET_EXTRA - 5;
 
   // Sends a pair and returns after its handshake, at a falling edge.
   task automatic send_pair(input int reg_record, input int obs_record);
@@ -473,6 +474,80 @@
     expect_quiet(200);
     $display("core reset swept over %0d cycles of an isolated update (gain at handshake + %0d), pair spacing 34 to %0d",
              delays.size(), gain, 33 + delays.size());
+  endtask
+
+  // ------------------------------------------------------------
+  // Observation arriving as the head observation leaves
+  // ------------------------------------------------------------
+
+  // Queues one record on one source and returns after its handshake, at a
+  // falling edge.
+  task automatic send_item(input logic observation, input int record);
+    longint before;
+
+    before = observation ? obs_taken : reg_taken;
+    if (observation)
+      obs_queue.push_back(record);
+    else
+      reg_queue.push_back(record);
+    while ((observation ? obs_taken : reg_taken) == before)
+      @(negedge clk);
+  endtask
+
+  // The first observation waits alone in the buffer for its regressor, and the
+  // second observation follows that regressor by a spacing that sweeps the
+  // cycle in which the first leaves, so that one enters as the other leaves.
+  // Ready alternates while one observation waits, so two leads of the first
+  // regressor cover both phases. A third pair shows an observation lost or
+  // held twice, since it would meet a wrong tag and be dropped.
+  task automatic pop_arrival_sweep(input int first);
+    int reg_record [3];
+    int obs_record [3];
+    int waited;
+
+    for (int p = 0; p < 3; p++) begin
+      reg_record[p] = (p == 0) ? first : reg_record[p - 1] + 1;
+      obs_record[p] = (p == 0) ? first : obs_record[p - 1] + 1;
+      while (kind_of(reg_record[p]) != KIND_REG)
+        reg_record[p]++;
+      while (kind_of(obs_record[p]) != KIND_OBS)
+        obs_record[p]++;
+    end
+
+    for (int lead = 8; lead <= 9; lead++) begin
+      for (int spacing = 0; spacing <= 11; spacing++) begin
+        repeat (40) @(posedge clk);
+        #(0.25 * clk_period_ns);
+        rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        wait_core_ready();
+
+        run_script(0, first);
+        wait_sources_idle();
+        beat_position = 0;
+        beat_limit    = 12;
+        send_item(1'b1, obs_record[0]);
+        repeat (lead) @(negedge clk);
+        send_item(1'b0, reg_record[0]);
+        repeat (spacing) @(negedge clk);
+        send_item(1'b1, obs_record[1]);
+        send_item(1'b0, reg_record[1]);
+        send_pair(reg_record[2], obs_record[2]);
+
+        waited = 0;
+        while (beat_position < 12 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (beat_position < 12)
+          fail($sformatf("observation %0d cycles after the head's regressor (lead %0d): %0d of 12 beats",
+                         spacing, lead, beat_position));
+        apb_expect(ADDR_ERR_COUNT, 32'hFFFF, 32'h0, "ERR_COUNT after an observation that arrived at a pop");
+      end
+    end
+    expect_quiet(200);
+    $display("observation sent 0 to 11 cycles after the head's regressor, leads 8 and 9");
   endtask
 
   // ------------------------------------------------------------

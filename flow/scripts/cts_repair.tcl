@@ -10,6 +10,9 @@ read_sdc $::env(SIC_SDC)
 estimate_parasitics -placement
 
 source $::env(SIC_SCRIPTS)/sram_taps.tcl
+source $::env(SIC_SCRIPTS)/branch_balance.tcl
+source $::env(SIC_SCRIPTS)/scan_restitch.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 source $::env(SIC_SCRIPTS)/gate_skew.tcl

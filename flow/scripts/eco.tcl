@@ -207,7 +207,18 @@ proc same_footprint {old new} {
   return [expr {$old_base eq $new_base}]
 }
 
+proc mark_nets {inst with_clocks} {
+  upvar dirty dirty
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ($with_clocks || [$net getSigType] ne "CLOCK")} {
+      set dirty([$net getName]) $net
+    }
+  }
+}
+
 set changed_insts 0
+set changed {}
 array set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -217,13 +228,50 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set dirty([$net getName]) $net
+  lappend changed $inst
+  mark_nets $inst 1
+}
+
+# The router once stopped on an untouched flop's pin without an access
+# point (DRT-1231). The signal nets of every cell that abuts a changed one
+# in its row are routed again too, and so are those of the cells whose pins
+# an earlier attempt named in SIC_ECO_NO_ACCESS, with their neighbours.
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set pinned {}
+if {[env_var_exists_and_non_empty SIC_ECO_NO_ACCESS] && [file exists $::env(SIC_ECO_NO_ACCESS)]} {
+  set channel [open $::env(SIC_ECO_NO_ACCESS) r]
+  foreach pin [split [string trim [read $channel]] "\n"] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin named without access"
+    }
+    lappend pinned $inst
+    mark_nets $inst 0
+  }
+  close $channel
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set neighbours 0
+foreach inst [concat $changed $pinned] {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$other ne $inst && $x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+      mark_nets $other 0
+      incr neighbours
     }
   }
 }
+puts "eco: $neighbours neighbours of changed or named cells routed again"
 set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

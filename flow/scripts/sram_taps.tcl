@@ -138,6 +138,10 @@ if {$gate_master eq "NULL"} {
   error "sram_taps: no cell $::env(SIC_SRAM_GATE)"
 }
 
+set tolerance 10.0
+set delay_cell [lindex [get_lib_cells $::env(SIC_GATE_SKEW_CELL)] 0]
+set delay_limit 8
+
 foreach key $::sic_detached {
   lassign $key inst_name term_name
   set branch_inst [$block findInst $inst_name]
@@ -184,8 +188,49 @@ foreach key $::sic_detached {
       set best_arrival $reached
     }
   }
+
+  # A branch whose best tap within reach leaves it late takes the nearest
+  # taps that arrive early enough from anywhere in the tree; one left early
+  # then gets delay buffers in front of it. The lead thus holds at every
+  # SRAM by construction, whatever the tree put near it.
+  if {$best_arrival > $target + $tolerance} {
+    set early_taps {}
+    foreach tap $taps {
+      lassign $tap net arrival points
+      if {$arrival + $branch_delay > $target} {
+        continue
+      }
+      set distance 1e12
+      foreach {x y} $points {
+        set distance [expr {min($distance, abs($x - $bx) + abs($y - $by))}]
+      }
+      lappend early_taps [list $net $distance]
+    }
+    foreach tap [lrange [lsort -real -index 1 $early_taps] 0 3] {
+      set net [lindex $tap 0]
+      set reached [sic_try $iterm $net $sram_pin]
+      if {$reached <= $target + $tolerance && abs($reached - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($reached - $target)}]
+        set best_arrival $reached
+      }
+    }
+  }
   $iterm connect $best
-  puts [format "sram_taps: %s on %s, branch %.1f ps, SRAM clock %.1f ps, %.1f ps ahead of the mean" \
-          $inst_name [$best getName] $branch_delay $best_arrival [expr {$mean - $best_arrival}]]
+  estimate_parasitics -placement
+  set delays 0
+  while {$best_arrival < $target - $tolerance && $delays < $delay_limit} {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_pins $inst_name/$term_name]] \
+      -load_pins [get_pins $inst_name/$term_name] -location [list [expr {$bx / 1000.0}] [expr {$by / 1000.0}]] \
+      -buffer_name sram_delay
+    estimate_parasitics -placement
+    set best_arrival [sic_arrival $sram_pin]
+    incr delays
+  }
+  if {$best_arrival > $target + $tolerance} {
+    error [format "sram_taps: %s reaches %.1f ps, later than its target %.1f ps" $inst_name $best_arrival $target]
+  }
+  puts [format "sram_taps: %s on %s with %d delay buffers, branch %.1f ps, SRAM clock %.1f ps, %.1f ps ahead of the mean" \
+          $inst_name [$best getName] $delays $branch_delay $best_arrival [expr {$mean - $best_arrival}]]
 }
 estimate_parasitics -placement

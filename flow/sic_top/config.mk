@@ -61,6 +61,7 @@ export CORE_AREA = 0.54 0.54 976.05 162.54
 # The stock macro placer still runs over the fixed partitions and rejects
 # one whose halo leaves the core.
 export MACRO_PLACE_HALO = 1 1
+export PDN_TCL          = $(SIC_SCRIPTS)/pdn_top.tcl
 
 export SIC_CHANNEL       = 10.8
 export SIC_ROW_MARGIN    = 5.4
