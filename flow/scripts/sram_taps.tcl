@@ -190,14 +190,14 @@ foreach key $::sic_detached {
   }
 
   # A branch whose best tap within reach leaves it late takes the nearest
-  # taps that arrive early enough from anywhere in the tree; one left early
-  # then gets delay buffers in front of it. The lead thus holds at every
+  # taps that arrive early enough from anywhere in the tree, with room for
+  # the longer wire; one left early then gets delay buffers in front of it. The lead thus holds at every
   # SRAM by construction, whatever the tree put near it.
   if {$best_arrival > $target + $tolerance} {
     set early_taps {}
     foreach tap $taps {
       lassign $tap net arrival points
-      if {$arrival + $branch_delay > $target} {
+      if {$arrival + $branch_delay > $target - 2 * $tolerance} {
         continue
       }
       set distance 1e12
@@ -206,7 +206,7 @@ foreach key $::sic_detached {
       }
       lappend early_taps [list $net $distance]
     }
-    foreach tap [lrange [lsort -real -index 1 $early_taps] 0 3] {
+    foreach tap [lrange [lsort -real -index 1 $early_taps] 0 7] {
       set net [lindex $tap 0]
       set reached [sic_try $iterm $net $sram_pin]
       if {$reached <= $target + $tolerance && abs($reached - $target) < $best_error} {
