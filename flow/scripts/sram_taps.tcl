@@ -190,14 +190,14 @@ foreach key $::sic_detached {
   }
 
   # A branch whose best tap within reach leaves it late takes the nearest
-  # taps that arrive early enough from anywhere in the tree, with room for
-  # the longer wire; one left early then gets delay buffers in front of it. The lead thus holds at every
+  # taps that arrive early enough from anywhere in the tree; one left early
+  # then gets delay buffers in front of it. The lead thus holds at every
   # SRAM by construction, whatever the tree put near it.
   if {$best_arrival > $target + $tolerance} {
     set early_taps {}
     foreach tap $taps {
       lassign $tap net arrival points
-      if {$arrival + $branch_delay > $target - 2 * $tolerance} {
+      if {$arrival + $branch_delay > $target} {
         continue
       }
       set distance 1e12
