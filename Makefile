@@ -18,6 +18,7 @@ include tb/tb.mk
 include tb/gates/gates.mk
 include flow/flow.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include flow/targets.mk
 
 # ------------------------------------------------------------
