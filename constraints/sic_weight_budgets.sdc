@@ -20,13 +20,24 @@ set outside [at_mean_arrival clk]
 # As for the banks: 650 ps outside each port leaves 320 ps on each side of
 # a partition boundary and 330 ps for the top wire between them.
 set bus_delay    650
-set bus_inputs   [get_ports {wiss_* retw_* rete_* rst_n}]
+set bus_inputs   [get_ports {wiss_* rst_n}]
 set bus_outputs  [get_ports {obs_head_* beat_taken gain_*  rd_done}]
 
 set_input_delay  {*}$outside -max $bus_delay $bus_inputs
 set_input_delay  {*}$outside -min 0          $bus_inputs
 set_output_delay {*}$outside -max $bus_delay $bus_outputs
 set_output_delay {*}$outside -min 0          $bus_outputs
+
+# The returns come from the near banks' return registers, which stand at
+# their inner edges across the 10.8 um channel, so the top wire needs far
+# less than the 330 ps of a bus port. 550 ps outside leaves the near bank
+# its 320 ps, 230 ps for that wire and 420 ps for the valid's fan-out to
+# the 302 flops of the gain input register.
+set return_delay  550
+set return_inputs [get_ports {retw_* rete_*}]
+
+set_input_delay  {*}$outside -max $return_delay $return_inputs
+set_input_delay  {*}$outside -min 0             $return_inputs
 
 # The snapshot word is a read of flops through the weight engine, between
 # two registers of the top within 40 um of the pins: 200 ps outside at the
