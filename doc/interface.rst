@@ -102,8 +102,12 @@ takes place, and the block does the same on ``m_wgt``. The block never waits
 for TVALID before it raises TREADY.
 
 ``s_reg_tready`` is 1 when the two-entry skid buffer of the issue stage has
-room and the core is out of reset. ``s_obs_tready`` is 1 when the two-entry
-observation buffer of the weight engine has room and the core is out of reset.
+room and the core is out of reset. ``s_obs_tready`` is 1 when the weight
+engine's two-entry observation buffer has room for one more item beside the
+one that may stand in its port register, and the core is out of reset. It
+comes from a register, which counts an item as accepted whenever ready was 1.
+With one entry held and no item offered, ready therefore alternates between
+1 and 0 from cycle to cycle, and an offered item is accepted within 2 cycles.
 Both fall when the issue stage cannot issue (its bank busy, no output credit,
 the issue spacing) and the buffers fill. ``m_wgt_tready`` may be held low for
 any time, and no item is lost. The issue stage stops issuing when fewer than 4
@@ -153,8 +157,8 @@ which their pairs were accepted, and they never interleave. ``m_wgt_tvalid``
 may be 0 between the beats of a packet, as AXI4-Stream allows, and a sink must
 accept such idle cycles. When the sink does not stall, the beats of a packet
 are offered 4 cycles apart, or 3 to 5 cycles apart where the gain of a later
-update reads its error in between. After a stall, queued beats can follow in
-consecutive cycles. An update that restarted its context (specification,
+update reads its error in between. After a stall, the next queued beat follows the
+taken one by 2 cycles, and later beats leave at most one in 3 cycles. An update that restarted its context (specification,
 section 2.2) still sends its unchanged weights.
 
 Stream order

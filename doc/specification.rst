@@ -35,18 +35,19 @@ of P further. Section 2 defines the integer arithmetic exactly, and the
 reference model and the RTL must agree with it bit for bit.
 
 The design is built in ASAP7 at 1.0 GHz as three levels, which the table below
-lists with their cell counts at ``CMULTS`` = 2. The flow's synthesis (ORFS,
-with ABC mapping for speed and no SLVT cells) gives the flow counts. The Yosys
-counts come from Yosys mapping to the kit's cells before the flow was set up.
-Neither includes scan insertion, clock tree or hold buffers.
+lists with their cell counts at ``CMULTS`` = 2. The flow counts come from the
+flow's synthesis (ORFS, with ABC mapping for speed and no SLVT cells) of the
+RTL of commit 027d53e. The Yosys counts come from Yosys mapping to the kit's
+cells before the flow was set up. Neither includes scan insertion, clock tree
+or hold buffers.
 
 ============== ================ ====== ======= ====== =========== ================================
 Level          Module           Copies Planned Flow   Yosys       Macros
                                        cells   cells  cells
 ============== ================ ====== ======= ====== =========== ================================
 Top            ``sic_top``      1      10,000         about 5,500 none of its own
-Matrix bank    ``sic_bank``     4      22,000  59,272 37,184      4 x ``fakeram7_64x256``
-Weight engine  ``sic_weight``   1      20,000  41,474 23,401      4 x ``fakeram_256x128``,
+Matrix bank    ``sic_bank``     4      22,000  61,997 37,184      4 x ``fakeram7_64x256``
+Weight engine  ``sic_weight``   1      20,000  36,665 23,401      4 x ``fakeram_256x128``,
                                                                   1 x ``fakeregfile_64x64``
 ============== ================ ====== ======= ====== =========== ================================
 
@@ -54,6 +55,42 @@ The bank instances are ``u_bank0`` to ``u_bank3`` and the weight engine is
 ``u_weight``. The planned unique logic is 52,000 cells, and the planned placed
 total is about 118,000 cells with 21 macros. The planned sizes include hold
 and clock-tree buffers.
+
+The synthesized partitions have 2.8 and 1.8 times their planned cells. The
+table below gives the cells, registers and standard-cell area of each unit in
+the same synthesis, from the hierarchical statistics of each partition's
+synthesis report. A unit's clock gates are counted with it, the own logic of
+an instance excludes the units below it, and the macros are left out
+(6,069.6 um^2 in the bank and 5,733.1 um^2 in the weight engine by their
+Liberty areas).
+
+========================================= ============================= ====== ========= ===========
+Unit                                      Instance                      Cells  Registers Area (um^2)
+========================================= ============================= ====== ========= ===========
+Bank ports, straps, operation register    ``sic_bank``, own logic       3,106  1,203     469.8
+Engine sequencer, P and row registers     ``u_engine``, own logic       8,036  1,766     1,031.9
+Multiply-accumulate unit 0                ``u_engine/g_unit[0].u_cmac`` 17,718 1,017     2,044.9
+Multiply-accumulate unit 1                ``u_engine/g_unit[1].u_cmac`` 18,307 1,017     2,129.8
+Scalar chain                              ``u_engine/u_scalar``, own    9,540  652       1,136.1
+Reciprocal                                ``u_engine/u_scalar/u_recip`` 5,290  125       586.4
+Bank, total                               ``sic_bank``                  61,997 5,780     7,398.9
+Issue, gain and SRAM port registers       ``sic_weight``, own logic     3,974  684       465.4
+Observation port register and buffer      ``u_obs_buffer``              1,056  250       162.5
+Error pass                                ``u_error``                   8,179  616       1,001.9
+Update pass and its scale multiplier      ``u_update``                  18,121 1,166     2,111.0
+Error ring, output queue and register     ``u_queue``                   1,881  404       248.1
+Readout snapshot                          ``u_snapshot``                3,454  1,027     515.0
+Weight engine, total                      ``sic_weight``                36,665 4,147     4,504.0
+========================================= ============================= ====== ========= ===========
+
+The multipliers take most of the cells. The logic between their operand and
+product registers is 29,756 cells of the bank (21,770 in the eight 24x16
+multiplies of the two units, 4,026 in the scalar chain's pair multiply and
+3,960 in the reciprocal) and 15,832 of the weight engine (10,892 in the update
+pass and 4,940 in the error pass). ABC's mapping for speed spends 6.6 to 7.0
+cells on each of the 1,600 partial-product bits of a unit. The partitions'
+sizes are therefore about 62,000 and 37,000 synthesized cells against the
+plan's 22,000 and 20,000, before scan, clock tree and hold buffers.
 
 The size parameter ``CMULTS`` is the number of complex multipliers in each
 bank engine, 2 or 3. It is set in ``sic_pkg`` to the value whose Yosys cell
@@ -65,6 +102,17 @@ The RTL is frozen on the sources of commit 399d876, the last commit that
 changed ``rtl/``; the outlines of section "Partition sizes" are those at the
 freeze. From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, and its commit names that reason.
+
+Commit 027d53e changes the weight engine's stream ports after the freeze. The
+observation stream is registered at the port with no enable, and
+``s_obs_tready`` comes from a register. The ``m_wgt`` handshake is registered
+as well, so ``m_wgt_tready`` drives one flop and ``m_wgt_tvalid`` is held low
+in the cycle after a take. The reason is the weight engine's sign-off report on
+the route-r2 layout (setup -64.5 ps at SS in ``func`` on 215 endpoints, worst
+from ``s_obs_tvalid`` to the observation buffer's enables), the top's report
+on top-f1 (setup -23.3 ps from ``s_obs_tvalid`` into ``u_weight``) and flat
+timing (-61.8 ps at SS). Offset A at the ports grows from 4 to 5 cycles, and
+the round trip stays 52 cycles for every bank.
 
 Context mapping
 ---------------
@@ -408,12 +456,25 @@ READ_P snapshot complete (``rd_done``)             G + 4
 
 The two-port SRAM holds the output queue in words 0 to 47, as 24 beats of two
 64-bit words, and a ring of four errors in words 48 to 51. A beat is written
-in two cycles and read in two, so queued beats leave at most one in 3 cycles,
-and an isolated update's beats leave 4 cycles apart as they are queued. An
-error waits for a write cycle that no beat uses, at most two cycles. At most
-two errors wait at a time, because each is written by T + 27 and read at
-T + RT and issues are at least 17 cycles apart. The gain's error read takes
-the read port ahead of the queue, which can delay one beat by a cycle.
+in two cycles and read in two, and an isolated update's beats leave 4 cycles
+apart as they are queued. An error waits for a write cycle that no beat uses,
+at most two cycles. At most two errors wait at a time, because each is
+written by T + 27 and read at T + RT and issues are at least 17 cycles apart.
+The gain's error read takes the read port ahead of the queue, which can delay
+one beat by a cycle.
+
+The handshake of the output register is registered. ``m_wgt_tready`` drives
+one flop, which records a take, and the output register is loaded again in
+the cycle after the take, with ``m_wgt_tvalid`` held at 0 in that cycle.
+After a stall the beat that was read meanwhile follows the taken beat by
+2 cycles, and later queued beats leave at most one in 3 cycles.
+
+Observations are registered at the port with no enable and move into a
+two-entry buffer at the next edge, so an observation accepted in cycle H is
+in the buffer from H + 2. ``s_obs_tready`` comes from a register, which is set
+for the next cycle only if at most one entry is filled after the current
+edge, counting an item that may be accepted at that edge. An accepted item
+therefore always finds a free entry.
 
 Issue rules
 -----------
@@ -496,19 +557,19 @@ Figure                                              CMULTS = 2         CMULTS = 
 =================================================== ================== ==================
 Update interval of one bank (goal at most 90)       86                 72
 Last issue after the first                          32,989             27,627
-Last weight beat after the first regressor          33,076             27,706
+Last weight beat after the first regressor          33,077             27,707
 handshake
-Margin to 35,700 cycles                             2,624              7,994
+Margin to 35,700 cycles                             2,623              7,993
 =================================================== ================== ==================
 
 The bank sets the interval at both values (86 and 72 against the 68 of four
 issue slots). The last issue is the 384th update of bank 3, at
-3 x 17 + 383 x interval. The first issue follows the first handshake by A = 4
+3 x 17 + 383 x interval. The first issue follows the first handshake by A = 5
 cycles, and the last beat (beat 3) follows the last issue by RT + B + 12
 cycles, with B = 19 (interface specification, section 4). The symbol is
 therefore A + 3 x 17 + 383 x interval + RT + B + 12 cycles, which is
-4 + 51 + 32,938 + 52 + 19 + 12 = 33,076 at ``CMULTS`` = 2 and
-4 + 51 + 27,576 + 44 + 19 + 12 = 27,706 at 3.
+5 + 51 + 32,938 + 52 + 19 + 12 = 33,077 at ``CMULTS`` = 2 and
+5 + 51 + 27,576 + 44 + 19 + 12 = 27,707 at 3.
 
 An update holds its 4 beats of credit from its issue until the cycle after
 its beat 3 is taken, which is RT + B + 14 cycles when the sink does not stall
@@ -525,8 +586,8 @@ Bench figures
 
 The top-level bench prints the figures below, which the top's locked limits
 hold as goals. The measured values come from the sign-off bench run
-(``signoff run --only bench``) at commit 44d029e, at ``CMULTS`` = 2. They are
-taken from the bench's workload run (one symbol of 1536 updates in
+(``signoff run --only bench``) on the RTL of commit 027d53e, at
+``CMULTS`` = 2. They are taken from the bench's workload run (one symbol of 1536 updates in
 bank-interleaved order), its isolated run and its ascending run.
 
 ==================================== ================================================= ========== ========
@@ -534,19 +595,19 @@ Figure                               Meaning                                    
 ==================================== ================================================= ========== ========
 ``update_interval_cycles``           mean cycles between issues to one bank, worst     at most 90 86
                                      bank, rounded up
-``symbol_cycles``                    first regressor handshake to last weight beat of  at most    33,091
+``symbol_cycles``                    first regressor handshake to last weight beat of  at most    33,092
                                      one symbol                                        35,700
 ``round_trip_cycles``                longest issue-to-gain latency of any bank         at most 56 52
 ``round_trip_spread_cycles``         longest minus shortest issue-to-gain latency over 0          0
                                      all banks
-``isolated_offset_cycles``           handshake to first weight beat of an isolated     A + RT + B 75
+``isolated_offset_cycles``           handshake to first weight beat of an isolated     A + RT + B 76
                                      update
 ``ascending_update_interval_cycles`` as ``update_interval_cycles``, ascending order    none       236
-``ascending_symbol_cycles``          as ``symbol_cycles``, 72 updates (12 RBs) in      none       5,449
+``ascending_symbol_cycles``          as ``symbol_cycles``, 72 updates (12 RBs) in      none       5,450
                                      ascending order
 ==================================== ================================================= ========== ========
 
-The measured symbol is 15 cycles longer than the 33,076 computed above, and
+The measured symbol is 15 cycles longer than the 33,077 computed above, and
 the ascending case takes about 454 cycles for each RB against the 447 of the
 interface specification (section 3).
 
@@ -907,35 +968,92 @@ clock arrival. The partitions' budgets are derived from them and from the wire
 lengths of the floorplan. A top path from a die pin to a partition pin is at
 most about 20 um with one buffer, which is allowed 50 ps. A path between two
 partitions is one wire across a channel, or at most about 120 um of the top.
-Every partition port meets a register within one wire of the port, so a
-sending partition delivers its outputs within 250 ps of the clock. The table
-below gives the budgets (input delay for inputs, output delay for outputs).
+The rule is that every partition port meets a register within one wire of the
+port. Of the 970 ps that the setup uncertainty leaves, each partition then
+keeps 320 ps for its register and the wire to its pin, and the top wire
+between two partitions gets 330 ps, which an external delay of 650 ps on each
+side gives. The table below gives the budgets of the partitions' constraints
+(input delay for inputs, output delay for outputs) and what each port group
+meets at the port.
 
-================================ ======== ====== ========== =============================================
-Ports                            Level    Dir    Budget     Derivation
-================================ ======== ====== ========== =============================================
-``s_obs_*``                      weight   in     500 ps     top 450 ps + 50 ps of top wire
-``m_wgt_*``                      weight   out    500 ps     top 450 ps + 50 ps of top wire
-``wiss_*``                       weight   in     300 ps     issue register above the weight engine
-``ret_*`` inputs                 weight   in     400 ps     near bank 250 ps + about 120 um of top
-outputs to the top               weight   out    750 ps     registered, top register within 40 um
-``rd_addr``                      weight   in     200 ps     top register within 40 um
-``rd_data``                      weight   out    250 ps     combinational from ``rd_addr``
-``iss_in_*``                     bank     in     300 ps     issue register or near bank, plus 100 um
-``iss_out_*``                    bank     out    750 ps     far bank ``iss_in`` at 300 ps, less channel
-``ret_in_*``                     bank     in     300 ps     far bank 250 ps + 12 um channel
-``ret_out_*``                    bank     out    750 ps     near bank ``ret_in`` or weight input
-================================ ======== ====== ========== =============================================
+================================ ====== ===== ========== ================================== ==============================================
+Ports                            Level  Dir   Budget     Derivation                         At the port
+================================ ====== ===== ========== ================================== ==============================================
+``s_obs_*``, ``m_wgt_tready``    weight in    500 ps     top 450 ps + 50 ps of top wire     one flop each, ``s_obs_tvalid`` and
+                                                                                            ``m_wgt_tready`` through one AND gate
+``s_obs_tready``, ``m_wgt_*``    weight out   500 ps     top 450 ps + 50 ps of top wire     registers, ``s_obs_tready`` and
+                                                                                            ``m_wgt_tvalid`` through one AND gate with
+                                                                                            the resets
+``wiss_*``                       weight in    650 ps     320 ps in each partition, 330 ps   issue register, ``wiss_valid`` enabling 11
+                                                         of top wire                        flops and the regressor clock gate
+``retw_*``, ``rete_*`` fields    weight in    550 ps     near bank 320 ps + 230 ps of top   gain input register behind its 2:1 select
+                                                         wire
+``retw_valid``, ``rete_valid``   weight in    550 ps     as the return fields               not met: select and enable of all 302 gain
+                                                                                            input flops
+outputs to the top               weight out   650 ps     as ``wiss_*``                      registers (``obs_head_*``, ``beat_taken``,
+                                                                                            ``gain_*``, ``rd_done``)
+``rd_addr``                      weight in    200 ps     top register within 40 um          not met: 32-to-1 word select of flops
+``rd_data``                      weight out   250 ps     top register within 40 um          not met: combinational from ``rd_addr``
+``rst_raw_n``                    weight in    1 ns, no   top reset pin before its           not met: gates ``s_obs_tready`` and
+                                              hold       synchronizer                       ``m_wgt_tvalid`` directly
+``iss_in_*``                     bank   in    650 ps     as ``wiss_*``                      input and forward registers, not met in
+                                                                                            route-r1 (116 to 181 um from the pins)
+``iss_out_*``                    bank   out   650 ps     as ``wiss_*``                      forward register
+``ret_in_*``                     bank   in    650 ps     as ``wiss_*``                      not met: ``ret_out`` register at the inner
+                                                                                            edge, across the bank and a 2:1 select
+``ret_out_*``                    bank   out   650 ps     as ``wiss_*``                      return register
+``rst_n``, ``bank_id``, ``far``  both   in    650 ps     as ``wiss_*``                      boundary register
+``scan_in``, ``scan_out``        both   in,   500 ps     test ports on ``clk``              first and last flop of the chain
+                                        out
+``scan_en``, ``test_mode``       both   in    500 ps     test ports on ``clk``              not met: every clock gate, and ``scan_en``
+                                                                                            every flop after scan insertion
+================================ ====== ===== ========== ================================== ==============================================
 
-Two paths are not a register at the port. ``ret_in`` to the ``ret_out``
-register crosses the whole bank (about 150 um and a multiplexer), which the
-670 ps left by a 300 ps input budget holds. The snapshot read from
-``rd_addr`` to ``rd_data`` is a 32-to-1 word multiplexer of flops, which has
-520 ps between its two budgets. Its top registers stand within 40 um of the
-pins, so each end needs only a clock-to-output or a setup time and one wire;
-with 270 ps between the budgets, the placed weight engine
-missed the path by 44 ps (place-r8), all of it in the pin wires and the
-multiplexer.
+The table rests on the RTL and on the synthesized netlists, in which OpenSTA
+gave the cells between each port and its registers and each port's fan-out,
+and on the placement of the bank's route-r1 layout. The slacks below were
+read with OpenSTA on the extracted layouts (bank route-r1, weight engine
+route-r2) with the functional constraints at SS. The weight engine's layout
+predates the stream-port change of commit 027d53e, so it is not read for the
+stream ports. The ports that do not meet the rule are the following.
+
+- ``ret_in`` enters at the bank's outer edge, and the ``ret_out`` register
+  stands at the inner edge, so the path crosses the whole bank (about 150 um
+  and a 2:1 select). The 650 ps budget leaves it 320 ps, and on route-r1 it
+  holds with 3.7 ps at the return register's clock gate and 14.9 ps at its
+  data inputs.
+- The weight engine's gain input register takes the west bus when
+  ``retw_valid`` is 1 and the east bus when ``rete_valid`` is 1, so each valid
+  drives the select and enable of all 302 flops through a buffer tree (5 and
+  6 cells deep in the synthesized netlist). With a 650 ps budget,
+  ``retw_valid`` held with 7.4 ps on route-r2 and ``rete_valid`` missed
+  setup by up to 22.2 ps on 102 endpoints, and the engine's global route of
+  the stream-port change read -37 ps there. The near banks' return registers
+  face these pins across the 10.8 um channel, so the top wire needs far less
+  than a bus port's 330 ps, and the budget is 550 ps, which leaves 420 ps
+  inside the engine.
+- ``iss_in`` has no logic before its registers, but the placer put the input
+  register beside the forward register at the outer edge, 116 to 181 um from
+  the inner-edge pins. On route-r1 these paths are 7 of the 9 register
+  endpoints that miss setup, worst -13.8 ps from ``iss_in_x[0]`` to
+  ``issue_x_q[0]``.
+- The snapshot read from ``rd_addr`` to ``rd_data`` is a 32-to-1 word
+  multiplexer of flops, which has 520 ps between its two budgets. Its top
+  registers stand within 40 um of the pins, so each end needs only a
+  clock-to-output or a setup time and one wire. With 270 ps between the
+  budgets, the placed weight engine missed the path by 44 ps (place-r8), all
+  of it in the pin wires and the multiplexer. On route-r2 it misses by 3.7 ps.
+- ``rst_raw_n`` gates the stream handshakes at once, as section 6 requires. It
+  is bounded by a maximum delay of one period and has no hold check.
+- ``scan_en`` and ``test_mode`` are constant in each mode and are set by case
+  analysis in the sign-off constraints, so sign-off does not time their
+  fan-out.
+
+``s_obs_tready`` is its ready register ANDed with the synchronized reset
+register and the raw reset, and ``m_wgt_tvalid`` is the output register's
+valid ANDed with the inverted take flop and the same two resets. Both count as
+driven from a register, because section 6 requires the raw reset at these
+ports.
 
 Power grid and IR drop
 ----------------------
@@ -999,8 +1117,9 @@ fakeregfile_64x64   ``sic_sram_2p_64x64``   8.36 x 28.00   a priori error ring a
 
 The two-port SRAM holds a ring of four a priori errors (64 bits each, words
 48 to 51) between the error pass and the gain, and the output queue of 24
-beats (words 0 to 47), as section 3.4 describes. The observations wait in a
-two-entry buffer of flops, since the error is formed at issue.
+beats (words 0 to 47), as section 3.4 describes. The observations pass a
+port register and wait in a two-entry buffer of flops, since the error is
+formed at issue.
 
 Changes against the plan
 ========================

@@ -468,22 +468,71 @@ still rests on route-r2.
 Mutant survivors
 ================
 
-The mutant check of ``signoff run --only mutants`` passes at every level. The
-survivors below were read from it and none of them can be caught at the
-ports, so they stay listed:
+The mutant check of ``signoff run --only mutants`` passes at every level.
+After the weight engine's stream inputs were registered at the port, its run
+left one new survivor in the control draw, ``'next_valid_q == pop'`` stuck at
+1 in ``load_next`` of the observation buffer::
 
-- ``u_engine.memory_read`` stuck at 1 in the bank: the extra SRAM reads feed
-  nothing, because the P register loads only at its own step.
-- The ``form_an`` and ``trace_finish`` strobes of the bank inverted: their
-  inputs are stable from the strobe to their use, so the extra loads give the
-  same value.
+    note: survivor 108 (control): rtl/sic_weight_obs_buffer.sv:74: 'next_valid_q == pop' stuck at 1 in 'push && head_valid_q && (next_valid_q == pop)', in the logic of u_obs_buffer.load_next
+
+With that mutant, an observation that enters while the head leaves and the
+second entry is empty is written into both entries. No run made an
+observation enter in the cycle of a pop with one entry held: under load the
+buffer is full, and the isolated updates send their pairs alone. The isolated
+run now lets the first observation wait alone for its regressor and sends the
+second one 0 to 11 cycles after that regressor, at two leads (24 and 25
+cycles) so that both phases of the alternating ready are met. A third pair
+then meets the duplicate's tag. On a bench built with the mutant in a copy of
+the RTL the run fails::
+
+    BENCH FAIL cycle 20975: observation 2 cycles after the head's regressor (lead 24): 8 of 12 beats
+    BENCH FAIL cycle 21034: ERR_COUNT after an observation that arrived at a pop: read 0x00000001 at 0x024, expected 0x00000000 (mask 0x0000ffff)
+
+and ``signoff run signoff/sic_weight.toml --only lock,design,bench,mutants,coverage``
+reports mutant 108 caught in ``test=isolated``, with no survivor left in that
+draw. The top's run of the same checks leaves mutant 26, ``fresh_q`` of the
+bank inverted, listed below.
+
+The survivors below come from the runs of the three levels. Each was checked
+for a run, in test mode or otherwise, that could show it at the ports, and
+none can, for the reason given:
+
+- ``u_engine.memory_read`` stuck at 1 in the bank: the SRAM is then read in
+  every cycle. The read data is used only when the P register loads at step
+  1, and that load always follows the start read of the same operation, which
+  the mutant makes as well, so every load takes the same word. Only the
+  SRAM's pins and its power differ.
+- The ``form_an`` and ``trace_finish`` strobes of the bank inverted: the
+  registers then load in every cycle but the strobe's. Their inputs (``a_q``
+  and the reciprocal's shift for ``an_q``, the trace sums and ``P_INIT`` for
+  ``limit_q``) hold from the strobe until the register is first read, at
+  least two cycles later, so the load in the cycle after the strobe gives the
+  same value. The step counter sets these cycles, and no input changes them.
 - The reset of ``issue_valid_q`` lost in the bank and the weight engine: the
-  top's issue register and the partitions' reset register clear in the same
-  cycle, so a stale operation meets an engine that is in reset.
-- ``fresh_q`` of the bank inverted: the flag toggles every cycle and equals
-  the true value at the step where the gain leaves.
-- The clock gates' test enable stuck at 0: it shows only with ``test_mode``
-  high, which only a scan-mode run exercises.
+  register differs only where its input is 1 while the partition's reset
+  register is 0. That input comes from the top's issue register or the near
+  bank's forward register, which the same synchronized reset clears, so a
+  stale operation can be taken only in the first cycle of a reset, when the
+  engine itself is in reset for at least 30 cycles and every register that
+  takes it is loaded again before use.
+- ``fresh_q`` of the bank inverted: the flag then toggles in every cycle after
+  its load at step 1. It is read at the gain step, a fixed number of cycles
+  after the load, where it equals the true value in every update, and on the
+  P beats of a readout, whose flag the weight engine does not use. No input
+  stalls the step counter between the load and the gain.
+- The clock gates' test enable stuck at 0: the specified effect of
+  ``test_mode`` is that every gate is open in ``shift``, so that the flops
+  behind it shift through their chain. The RTL has no chains (they are
+  stitched after synthesis, and ``scan_out`` is 0 at RTL), so no RTL port
+  shows the shift. A run with ``test_mode`` high and functional clocking
+  cannot catch it either: the mutant keeps that one gate working as in
+  ``func``, so a check could only expect the ``func`` result, which the
+  mutant also gives, or the exact effect of the open gates, which neither
+  the specification nor the reference model defines. A bench built with
+  ``test_mode`` held at 1 (not committed) failed the ``isolated`` run with
+  wrong weights from its first beat and the ``ctx_reset`` and ``workload``
+  runs on the watchdog. A gate that stays closed in shift breaks its chain,
+  which ``make scan-flush`` checks on the netlists.
 
 Not run
 =======

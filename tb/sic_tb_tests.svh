@@ -483,23 +483,24 @@
   // Queues one record on one source and returns after its handshake, at a
   // falling edge.
   task automatic send_item(input logic observation, input int record);
-    longint before;
+    longint taken_before;
 
-    before = observation ? obs_taken : reg_taken;
+    taken_before = observation ? obs_taken : reg_taken;
     if (observation)
       obs_queue.push_back(record);
     else
       reg_queue.push_back(record);
-    while ((observation ? obs_taken : reg_taken) == before)
+    while ((observation ? obs_taken : reg_taken) == taken_before)
       @(negedge clk);
   endtask
 
   // The first observation waits alone in the buffer for its regressor, and the
   // second observation follows that regressor by a spacing that sweeps the
   // cycle in which the first leaves, so that one enters as the other leaves.
-  // Ready alternates while one observation waits, so two leads of the first
-  // regressor cover both phases. A third pair shows an observation lost or
-  // held twice, since it would meet a wrong tag and be dropped.
+  // The lead keeps the regressor later than the issue spacing after the
+  // preamble's drop, so the regressor sets the issue cycle, and two leads
+  // give both parities of that cycle. A third pair shows an observation lost
+  // or held twice, since it would meet a wrong tag.
   task automatic pop_arrival_sweep(input int first);
     int reg_record [3];
     int obs_record [3];
@@ -514,7 +515,7 @@
         obs_record[p]++;
     end
 
-    for (int lead = 8; lead <= 9; lead++) begin
+    for (int lead = 24; lead <= 25; lead++) begin
       for (int spacing = 0; spacing <= 11; spacing++) begin
         repeat (40) @(posedge clk);
         #(0.25 * clk_period_ns);
@@ -547,7 +548,7 @@
       end
     end
     expect_quiet(200);
-    $display("observation sent 0 to 11 cycles after the head's regressor, leads 8 and 9");
+    $display("observation sent 0 to 11 cycles after the head's regressor, leads 24 and 25");
   endtask
 
   // ------------------------------------------------------------

@@ -45,7 +45,7 @@ cf7fc87 (later commits change documents only).
 | Targets that sign-off does not measure | all met | floorplan, layout, round trip and SDC limits pass at every level; the clock-tree part fails for want of the failing flat runs' reports | `make targets` |
 | Placed WNS at SS, func | at least -50 ps | bank -4.9 ps, weight engine -5.5 ps, top +11.2 ps | place-r9, place-r12, top-f1 |
 | Update interval per bank | at most 90 cycles | 86 | bench workload |
-| One symbol of 1536 updates | at most 35,700 cycles | 33,091 | bench workload |
+| One symbol of 1536 updates | at most 35,700 cycles | 33,092 | bench workload (`signoff run --only bench` on the RTL of 027d53e) |
 | Round trip, longest | at most 56 cycles | 52 | bench workload (monitor over APB) |
 | Round trip spread over banks | 0 | 0 (52 cycles at each bank) | bench workload |
 | SLVT share | at most 25% at each level | bank 11.2%, weight engine 8.8%, top 0.7% | route-r1, route-r2, top-f1 |
