@@ -103,6 +103,9 @@ export SKIP_REPORT_METRICS   = 1
 # The ECO on the routed database acts below this setup slack (ps) or on any
 # hold, slew or capacitance miss, and repairs setup to the margin (ps).
 # Hold is repaired only where it fails, since each hold buffer costs setup.
+# SIC_ECO=0 on make's command line skips the ECO, and the final stage then
+# streams the routed database as it is.
+export SIC_ECO             ?= 1
 export SIC_ECO_SETUP        = 0
 export SIC_ECO_SETUP_MARGIN = 10
 export SIC_ECO_HOLD_MARGIN  = 0

@@ -79,20 +79,23 @@ FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SI
                       SIC_BRANCH_BUFFERS SIC_SCAN_CHAINS
 FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
-FLOW_ECO_VARS       = SIC_ECO_SETUP SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
+FLOW_ECO_VARS       = SIC_ECO SIC_ECO_SETUP SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
 FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
 
 FLOW_FLOORPLAN_TCL = $(addprefix flow/scripts/,floorplan_util.tcl pins.tcl macro_place.tcl \
                        top_partitions.tcl scan_swap.tcl tap_clear.tcl set_rc.tcl)
-flow_pdn_tcl = flow/scripts/$(if $(filter sic_top,$(1)),pdn_top.tcl,pdn.tcl)
+flow_pdn_tcl = $(addprefix flow/scripts/,$(if $(filter sic_top,$(1)),pdn_top.tcl pdn_release.tcl,pdn.tcl))
+FLOW_FLOORPLAN_VARS_sic_top = POST_PDN_TCL
 FLOW_PLACE_TCL     = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl slvt_cap.tcl post_place.tcl)
+FLOW_PLACE_TCL_sic_top  = flow/scripts/scan_out_buffers.tcl
+FLOW_PLACE_VARS_sic_top = PRE_RESIZE_TCL SIC_SCAN_OUT_CELL
 FLOW_CTS_TCL       = $(addprefix flow/scripts/,cts_prepare.tcl sram_taps.tcl gate_skew.tcl cts_repair.tcl slvt_cap.tcl \
                        branch_balance.tcl clock_util.tcl scan_restitch.tcl floorplan_util.tcl)
 FLOW_CTS_TCL_sic_top = $(addprefix flow/scripts/,cts_prepare_top.tcl trunk_top.tcl clock_util.tcl \
                          cts_repair_top.tcl branch_balance.tcl)
 FLOW_CTS_VARS_sic_top = PRE_CTS_TCL POST_CTS_TCL \
                         SIC_HOLD_BUFFER_PERCENT SIC_TRUNK_FEED_CELL SIC_TRUNK_DELAY_CELL SIC_TRUNK_WIRE \
-                        SIC_TRUNK_WINDOW SIC_TRUNK_STEPS
+                        SIC_TRUNK_WINDOW SIC_TRUNK_STEPS SIC_CLOCK_SLEW SIC_CLOCK_SLEW_MARGIN
 
 # Synthesis writes the local parameters of a black-box partition onto its
 # instances, which the netlist reader cannot parse. The partitions take no
@@ -127,7 +130,7 @@ $(call flow_dir,$(1))/synth.v: $(call flow_dir,$(1))/synth.key
 # The netlist meets the views of macros and partitions first here, since
 # synthesis takes the partitions as black boxes.
 $(call flow_dir,$(1))/floorplan.key: FORCE $(call flow_dir,$(1))/synth.v $(call flow_views,$(1))
-	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/synth.v $(call flow_views,$(1)) $(call FLOW_SDC,$(1)) $(FLOW_FLOORPLAN_TCL) $(call flow_pdn_tcl,$(1)),$(FLOW_FLOORPLAN_VARS) PDN_TCL)
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/synth.v $(call flow_views,$(1)) $(call FLOW_SDC,$(1)) $(FLOW_FLOORPLAN_TCL) $(call flow_pdn_tcl,$(1)),$(FLOW_FLOORPLAN_VARS) PDN_TCL $(FLOW_FLOORPLAN_VARS_$(1)))
 
 # The stock flow copies the SDC at synthesis; the floorplan takes the
 # committed one, so that a change of constraints alone reaches placement.
@@ -137,7 +140,7 @@ $(call flow_dir,$(1))/floorplan.odb: $(call flow_dir,$(1))/floorplan.key
 	cp $(call flow_results,$(1))/2_floorplan.odb $$@
 
 $(call flow_dir,$(1))/place.key: FORCE $(call flow_dir,$(1))/floorplan.odb
-	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/floorplan.key $(FLOW_PLACE_TCL),$(FLOW_PLACE_VARS))
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/floorplan.key $(FLOW_PLACE_TCL) $(FLOW_PLACE_TCL_$(1)),$(FLOW_PLACE_VARS) $(FLOW_PLACE_VARS_$(1)))
 
 $(call flow_dir,$(1))/placed.odb: $(call flow_dir,$(1))/place.key
 	$(call orfs,$(1),do-place)
@@ -189,13 +192,18 @@ $(call flow_dir,$(1))/eco.key: FORCE $(call flow_dir,$(1))/prefinal.odb
 # says so; sign-off then judges the unmended layout.
 $(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco.key
 	rm -f $(call flow_dir,$(1))/eco_no_access.txt
+	if [ "$(SIC_ECO)" = 0 ]; then \
+	  echo "flow: SIC_ECO=0, so the final stage of $(1) takes the routed database without the ECO"; \
+	  cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; \
+	else \
 	$(call flow_eco,$(1),,5_4_eco) || \
 	  { sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call flow_eco_log,$(1),5_4_eco) | sort -u \
 	      > $(call flow_dir,$(1))/eco_no_access.txt; \
 	    test -s $(call flow_dir,$(1))/eco_no_access.txt && \
 	    $(call flow_eco,$(1),$(call flow_dir,$(1))/eco_no_access.txt,5_4_eco_retry); } || \
 	  { echo "flow: the ECO of $(1) did not finish clean; the final stage takes the routed database"; \
-	    cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; }
+	    cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; }; \
+	fi
 	$(call orfs,$(1),do-finish do-gds)
 	cp $(call flow_results,$(1))/6_final.gds $(call flow_dir,$(1))/final.gds
 	cp $(call flow_results,$(1))/6_final.v $(call flow_dir,$(1))/final.v

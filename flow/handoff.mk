@@ -175,13 +175,13 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # The abstracts and models are committed under views/, and each level's
 # sign-off holds them equal to the hand-off's ([[rebuilt]]).
-.PHONY: views
-views: handoff
-	for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p $(HANDOFF_VIEWS)/$$level && \
-	  cp $(HANDOFF_OUT)/$$level/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$$level/$${level}_$(corner).lib) \
-	    $(HANDOFF_VIEWS)/$$level/ || exit 1; \
-	done
+.PHONY: views $(addprefix views-,$(HANDOFF_LEVELS))
+views: $(addprefix views-,$(HANDOFF_LEVELS))
+	@echo "handoff: views of $(HANDOFF_LEVELS) copied to $(HANDOFF_VIEWS)"
+
+$(addprefix views-,$(HANDOFF_LEVELS)): views-%: handoff-%
+	mkdir -p $(HANDOFF_VIEWS)/$*
+	cp $(HANDOFF_OUT)/$*/$*.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$*/$*_$(corner).lib) $(HANDOFF_VIEWS)/$*/
 
 # A level's sign-off run writes its hand-off from its own final first, so
 # that the rebuilt check compares views of the layout that it judges. The

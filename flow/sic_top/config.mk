@@ -61,7 +61,11 @@ export CORE_AREA = 0.54 0.54 976.05 162.54
 # The stock macro placer still runs over the fixed partitions and rejects
 # one whose halo leaves the core.
 export MACRO_PLACE_HALO = 1 1
+
+# The top's grid keeps its M5 and M6 straps off the partitions' outlines
+# by obstructions, which the step after the grid removes for the router.
 export PDN_TCL          = $(SIC_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL     = $(SIC_SCRIPTS)/pdn_release.tcl
 
 export SIC_CHANNEL       = 10.8
 export SIC_ROW_MARGIN    = 5.4
@@ -90,6 +94,17 @@ export SIC_BRANCH_CELL         = BUFx4_ASAP7_75t_L
 export SIC_BRANCH_WINDOW       = 30
 export SIC_BRANCH_BUFFERS      = 12
 export SIC_HOLD_BUFFER_PERCENT = 100
+
+# Sign-off's limit on the registers' clock pins (ps, typical corner), and
+# the share of it that the tree's leaves keep in hand at the slow corner
+export SIC_CLOCK_SLEW        = 60
+export SIC_CLOCK_SLEW_MARGIN = 20
+
 export MAX_ROUTING_LAYER = M7
 
-export SIC_SCAN_CHAINS = clk 0 pclk 1
+# The top's own chains end at flops in the centre column, far from their
+# scan outputs on the west edge, which get a buffer of their own before
+# the repair after placement.
+export SIC_SCAN_CHAINS   = clk 0 pclk 1
+export PRE_RESIZE_TCL    = $(SIC_SCRIPTS)/scan_out_buffers.tcl
+export SIC_SCAN_OUT_CELL = BUFx4_ASAP7_75t_R
