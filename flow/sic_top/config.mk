@@ -102,6 +102,11 @@ export SIC_CLOCK_SLEW_MARGIN = 20
 
 export MAX_ROUTING_LAYER = M7
 
+# The issue stage's broadcast nets came out of routing up to a third slower
+# than the placement estimate (u_issue, 56 pins over 320 ps in a test
+# layout), so repair before routing keeps 30% of the slew limit in hand.
+export SLEW_MARGIN = 30
+
 # The top's own chains end at flops in the centre column, far from their
 # scan outputs on the west edge, which get a buffer of their own before
 # the repair after placement.
