@@ -82,3 +82,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+# The committed abstract and timing models are those that make handoff
+# writes from this layout, and make views copies them.
+[[rebuilt]]
+committed = "views/sic_bank/sic_bank.lef"
+built     = "build/handoff/sic_bank/sic_bank.lef"
+
+[[rebuilt]]
+committed = "views/sic_bank/sic_bank_*.lib"
+built     = "build/handoff/sic_bank/sic_bank_*.lib"
