@@ -53,6 +53,14 @@ eco-b2       368f27e   bank route-r1, ECO       stopped  n/r      n/r      n/r  
 eco-t1       368f27e   top top-f1, ECO          stopped  -30.4    n/m      n/r      n/r      8      n/m      n/m
 cts-r7       5ba1be6   weight, ungated taps     tree     +16.1    0        21       n/r      n/r    n/m      7.5%, n/m
 route-r3     5ba1be6   weight cts-r7 to GDS     sign-off -63.2    -3.59    39       0        0      51,448 p 9.8%, n/m
+place-r13    027d53e   weight, port registers   detail   -3.0     -0.04    n/r      n/r      n/r    36,665   n/m
+cts-r8       027d53e   weight place-r13, tree   stopped  -37.3    n/m      114      n/m      n/r    n/m      n/m
+place-r14    31955a9   weight, return budget    detail   -2.3     -0.01    n/r      n/r      n/r    36,665   n/m
+cts-r9       31955a9   weight place-r14, tree   tree     +20.1    0        1,638    0        n/r    n/m      5.6%, n/m
+route-r5     31955a9   weight cts-r9 to GDS     sign-off -30.9    -0.08    1,638    0        0      n/m      5.6%, n/m
+place-r15    46a998f   bank, same inputs        detail   -4.9     -0.03    n/r      n/r      n/r    61,997   n/m
+cts-r10      46a998f   bank place-r15, tree     tree     +20.1    0        2,452    0        n/r    n/m      8.4%, n/m
+route-r4     46a998f   bank cts-r10 to GDS      sign-off -34.0    -0.27    2,452    0        0      71,945 p 8.4%, 57.4%
 ============ ========= ======================== ======== ======== ======== ======== ======== ====== ======== ===============
 
 The top's utilisation counts the partitions as macros. For route-r2 and
@@ -464,6 +472,81 @@ routing; it still misses setup by 63.2 ps at SS (197 endpoints, the
 queue SRAM's write data), slew at 55 pins and port-register skew (104.7 ps
 against 50 ps, with the queue SRAM's late taps). The top's sign-off above
 still rests on route-r2.
+
+Closure of the partitions (place-r13 to route-r5)
+=================================================
+
+The weight engine's stream inputs were registered at the port with no
+enable and its ``m_wgt`` handshake registered (027d53e), the cause of its
+-64.5 ps at ``s_obs_tvalid`` (route-r2). Its placement check read -3.0 ps
+(place-r13). In the same commit the tree stage gained three steps after the
+tree is built: each gated branch is brought level with the mean register
+arrival by buffers in front of its gate (``branch_balance.tcl``, window
+10 ps), an SRAM branch that no tap within reach serves takes the nearest
+earlier taps of the whole tree and delay buffers (``sram_taps.tcl``), and
+the scan links are reordered leaf by leaf (``scan_restitch.tcl``). The
+taps then stood as follows::
+
+    sram_taps: u_queue/u_sram/u_write_gate/u_icg on clknet_3_1_0_clk_regs with 0 delay buffers, branch 40.8 ps, SRAM clock 247.4 ps, 49.0 ps ahead of the mean
+    sram_taps: u_queue/u_sram/u_read_gate/u_icg on clknet_3_1_0_clk_regs with 0 delay buffers, branch 42.6 ps, SRAM clock 253.5 ps, 42.9 ps ahead of the mean
+    sram_taps: g_weight_sram\[2\].u_sram/u_gate/u_icg short of its lead, 10.4 ps later than its target
+
+The queue SRAM, 37 and 45 ps behind the mean in route-r3, now leads by 49.0
+and 42.9 ps. Two SRAMs still stop short of the 50 ps lead (the weight
+engine's SRAM 2 at 39.6 ps in cts-r9 and the bank's quarter 3 at 36.6 ps in
+cts-r10): no tap of the tree brings them within 10 ps, and the script keeps
+the best tap and says so. The global route of cts-r8 then stalled in its
+repair at -37.3 ps on 1,764 endpoints, the valids of the two return buses
+into the 302 flops of the gain input register. Those inputs face the near
+banks' return registers across the 10.8 um channel, so their budget became
+550 ps instead of a bus port's 650 ps (31955a9); place-r14 read -2.3 ps and
+the global route of cts-r9 +2.3 ps.
+
+The bank was placed again with the same inputs (place-r15, -4.9 ps as
+place-r9). Its tree stage ended at +20.1 ps with 2,452 hold buffers against
+3,947 in cts-r4. Counted by the pin that each ``hold*`` buffer drives, the
+buffers on scan inputs fell from 3,722 to 2,289 and those in chains from
+1,444 to 343; the rest (547 on combinational inputs, 451 on D pins, 22 on
+scan enables) hold. The weight engine went the other way: 21 hold buffers
+in cts-r7 and 1,638 in cts-r9 (1,391 of them on scan inputs), so the leaf
+order helps where the placement order crossed leaves with large skew and
+costs where it did not. An order by falling clock arrival, which gives every
+link a skew in its favour, was not tried.
+
+Both partitions were routed without overflow and with no marker (bank six
+passes in 66 minutes at 25.7 GB on eight threads; weight engine eight passes
+in 46 minutes at 22.1 GB on six threads) and finished without the ECO
+(``SIC_ECO=0``), since an ECO's detailed routing of each would not have left
+time for the top. Their sign-off runs read:
+
+============================ ======================== ========================
+Figure                       Bank (route-r4)          Weight engine (route-r5)
+============================ ======================== ========================
+Setup at SS, func            -34.0 ps, 30 endpoints   -30.9 ps, 8 endpoints
+Hold at FF, func             +10.8 ps                 -52.1 ps, 61 endpoints
+Hold at TT, func             +21.5 ps                 -28.1 ps, 11 endpoints
+Slew over 320 ps             1 pin (355.4 ps)         see below
+Port-register skew           10.8 ps                  see below
+Power at TT                  31.4 mW                  see below
+IR drop                      0.23%                    see below
+Checks passed                27                       see below
+============================ ======================== ========================
+
+The bank's worst paths are ``iss_in`` to ``iss_out``, where three hold
+buffers (about 200 ps) stand on the input path; the path from
+``u_engine/beat_q`` into ``ret_out_data`` of route-r1 is no longer among the
+five worst. Its one slew pin is the input buffer of ``iss_in_x[63]``.
+
+The weight engine's misses come from one tree net. ``clkbuf_4_10__f_clk_regs``
+stands at (71.0, 66.0) um and drives eight leaf buffers 50 to 90 um east of
+it, whose inputs reach 488 ps of slew at SS::
+
+    clkbuf_leaf_106_clk_regs/A            320.00  488.50 -168.50 (VIOLATED)
+
+so the registers on those leaves are clocked late, which gives the hold
+misses in ``u_update`` and part of the setup miss. The tree builder's
+``-repair_clock_nets`` (the top's setting) or a bound on a tree buffer's
+distance to its sinks is the next change; it was not run.
 
 Mutant survivors
 ================

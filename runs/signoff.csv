@@ -46,26 +46,27 @@ sic_top,setup_slack_ns,-0.02325
 sic_top,synth_cells,7538
 sic_top,timed_endpoints,13200
 sic_top,wire_length_um,222473
-sic_weight,bench_ascending_symbol_cycles,5449
+sic_weight,bench_ascending_symbol_cycles,5450
 sic_weight,bench_ascending_update_interval_cycles,236
-sic_weight,bench_isolated_offset_cycles,75
+sic_weight,bench_isolated_offset_cycles,76
 sic_weight,bench_round_trip_bank0_cycles,52
 sic_weight,bench_round_trip_bank1_cycles,52
 sic_weight,bench_round_trip_bank2_cycles,52
 sic_weight,bench_round_trip_bank3_cycles,52
 sic_weight,bench_round_trip_cycles,52
 sic_weight,bench_round_trip_spread_cycles,0
-sic_weight,bench_symbol_cycles,33091
+sic_weight,bench_symbol_cycles,33092
 sic_weight,bench_update_interval_cycles,86
-sic_weight,cell_area_um2,6097.76
+sic_weight,cell_area_um2,5692.6
 sic_weight,core_area_um2,21196.3
 sic_weight,die_area_um2,21521.4
-sic_weight,excepted_endpoints,1272
+sic_weight,excepted_endpoints,16
 sic_weight,exceptions,6
-sic_weight,hold_slack_ns,-0.016824
+sic_weight,hold_slack_ns,-0.05209
 sic_weight,max_delays_ns,1
 sic_weight,period_ns,1
-sic_weight,setup_slack_ns,-0.064501
-sic_weight,synth_cells,36396
-sic_weight,timed_endpoints,17948
-sic_weight,wire_length_um,317768
+sic_weight,power_mw,34.8704
+sic_weight,setup_slack_ns,-0.030851
+sic_weight,synth_cells,36665
+sic_weight,timed_endpoints,18284
+sic_weight,wire_length_um,313484

@@ -56,13 +56,15 @@ output_ns = [0.0, 0.500]
 name     = "wiss_*"
 input_ns = [0.0, 0.650]
 
+# The return buses come from the near banks' return registers across the
+# channel, so they take 550 ps outside (specification, port budgets).
 [[timing.port]]
 name     = "retw_*"
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name     = "rete_*"
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name     = "rst_n"
@@ -118,3 +120,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+# The committed abstract and timing models are those that make handoff
+# writes from this layout, and make views copies them.
+[[rebuilt]]
+committed = "views/sic_weight/sic_weight.lef"
+built     = "build/handoff/sic_weight/sic_weight.lef"
+
+[[rebuilt]]
+committed = "views/sic_weight/sic_weight_*.lib"
+built     = "build/handoff/sic_weight/sic_weight_*.lib"
