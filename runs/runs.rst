@@ -525,11 +525,11 @@ Figure                       Bank (route-r4)          Weight engine (route-r5)
 Setup at SS, func            -34.0 ps, 30 endpoints   -30.9 ps, 8 endpoints
 Hold at FF, func             +10.8 ps                 -52.1 ps, 61 endpoints
 Hold at TT, func             +21.5 ps                 -28.1 ps, 11 endpoints
-Slew over 320 ps             1 pin (355.4 ps)         see below
-Port-register skew           10.8 ps                  see below
-Power at TT                  31.4 mW                  see below
-IR drop                      0.23%                    see below
-Checks passed                27                       see below
+Slew over 320 ps             1 pin (355.4 ps)         65 pins (457.5 ps)
+Port-register skew           10.8 ps                  51.8 ps at FF
+Power at TT                  31.4 mW                  34.9 mW
+IR drop                      0.23%                    1.11% (VSS)
+Checks passed                27                       20
 ============================ ======================== ========================
 
 The bank's worst paths are ``iss_in`` to ``iss_out``, where three hold
@@ -546,7 +546,15 @@ it, whose inputs reach 488 ps of slew at SS::
 so the registers on those leaves are clocked late, which gives the hold
 misses in ``u_update`` and part of the setup miss. The tree builder's
 ``-repair_clock_nets`` (the top's setting) or a bound on a tree buffer's
-distance to its sinks is the next change; it was not run.
+distance to its sinks is the next change; it was not run. Its VSS drop of
+1.11% (at the clock root, against the level's 1.0% share) calls for more
+grid there. Five more checks failed in that run for reasons of the
+configuration, not the layout: equivalence, the RTL comparison, the
+gate-level bench and power passed every item but the one that asked for
+their stale rows in ``signoff/pending`` to be removed (they were removed
+during the run, which reads the list at its start), and ``sdc`` held the
+return inputs to the 650 ps of the configuration's port table, which now
+gives 550 ps. Those checks were not run again.
 
 Mutant survivors
 ================
