@@ -61,6 +61,7 @@ route-r5     31955a9   weight cts-r9 to GDS     sign-off -30.9    -0.08    1,638
 place-r15    46a998f   bank, same inputs        detail   -4.9     -0.03    n/r      n/r      n/r    61,997   n/m
 cts-r10      46a998f   bank place-r15, tree     tree     +20.1    0        2,452    0        n/r    n/m      8.4%, n/m
 route-r4     46a998f   bank cts-r10 to GDS      sign-off -34.0    -0.27    2,452    0        0      71,945 p 8.4%, 57.4%
+top-f2       1c733ee   top on route-r4, r5      sign-off -20.7    -0.02    3,211    0        0      13,260 p 0.5%, n/m
 ============ ========= ======================== ======== ======== ======== ======== ======== ====== ======== ===============
 
 The top's utilisation counts the partitions as macros. For route-r2 and
@@ -555,6 +556,57 @@ their stale rows in ``signoff/pending`` to be removed (they were removed
 during the run, which reads the list at its start), and ``sdc`` held the
 return inputs to the 650 ps of the configuration's port table, which now
 gives 550 ps. Those checks were not run again.
+
+Top on the partitions of route-r4 and route-r5 (top-f2, eco-t2)
+===============================================================
+
+The top was laid out again from its floorplan against the views of route-r4
+and route-r5, with three changes to its flow (bbaaabf, 1c733ee). Its grid
+script puts keep-outs on M5 and M6 around each partition's placed outline
+before the grid and removes them after it, with a clearance from the
+technology LEF's rules (0.456 um), so no strap or stub ends beside a
+partition's pins; a buffer stands at each scan output of the top's own
+chains ahead of the repair after placement; and the tree's leaves are split
+until their slew at SS is at most 48 ps (60 ps less 20%), with the repair
+before routing keeping 30% of the slew limit in hand. The tree stage added
+3,211 hold buffers and ended at -52.6 ps on the scan feed into
+``u_bank3/scan_in``; global routing had no overflow, and detailed routing
+took five passes (4,844, 777, 434, 13 and 0 markers) in 25 minutes at
+11.6 GB.
+
+Its sign-off run passed routing, LVS and clocks on every item but the one
+that asked for the stale rows of top-f1 in ``signoff/pending`` to be
+removed: the shorts beside ``u_bank0``, the router markers and the
+clock-pin slew (top-f1: 61.9 ps at TT) are gone. What it left:
+
+- setup -20.7 ps at SS in ``func`` on ``scan_in[5]`` into ``u_bank3/scan_in``,
+  the scan feed that crosses the strip to the far bank and that the
+  functional mode still times;
+- hold -6.3 ps at SS and -0.5 ps at TT on ``s_reg_tuser[10]`` into
+  ``u_skid/spare_q[266]``;
+- slew of 345.0 ps and 327.1 ps at the outputs ``apb_prdata[6]`` and
+  ``apb_prdata[10]``;
+- static drop of 2.42% on VDD and 2.54% on VSS against the top's 2.0%
+  share, at ``u_weight``: the weight engine's 34.9 mW was counted at the top
+  for the first time (route-r2 had no power run), and it enters over 21 M6
+  straps, so the top grid over the engine needs more vias or straps.
+
+An ECO of the committed script ran on a copy of the routed top (eco-t2, not
+used for the final). It changed 37 cells, routed their nets and those of 13
+neighbours again, and detailed routing ended with no marker and no DRT-1231;
+but its repair left hold at -23.5 ps before routing, so it was not taken::
+
+    eco: before: setup -26.9 ps, hold -3.1 ps, 2 slew and 0 capacitance misses
+    eco: after repair, before routing: setup 5.9 ps, hold -23.5 ps, 2 slew and 0 capacitance misses
+    eco: detailed routing leaves 0 markers
+
+Flat timing on the three finals gave func setup -62.1 ps at SS (40
+endpoints, worst ``scan_in[5]`` to the first scan flop of ``u_bank3``),
+func hold -52.1 ps at FF (61 endpoints) and shift hold -52.1 ps at FF (57
+endpoints), both inside ``u_weight`` behind the tree buffer above, and shift
+setup +123.6 ps. The scan flush of all seven chains (1,742, 78, four of
+5,780 and 4,147 flops, the last inverting) and the four-state check passed
+on the same netlists.
 
 Mutant survivors
 ================

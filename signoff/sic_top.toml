@@ -31,3 +31,17 @@ gds  = "build/flow/sic_weight/final.gds"
 slow    = "build/flow/sic_weight/abstract/sic_weight_slow.lib"
 fast    = "build/flow/sic_weight/abstract/sic_weight_fast.lib"
 typical = "build/flow/sic_weight/abstract/sic_weight_typical.lib"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+# The committed abstract and timing models are those that make handoff
+# writes from this layout, and make views copies them.
+[[rebuilt]]
+committed = "views/sic_top/sic_top.lef"
+built     = "build/handoff/sic_top/sic_top.lef"
+
+[[rebuilt]]
+committed = "views/sic_top/sic_top_*.lib"
+built     = "build/handoff/sic_top/sic_top_*.lib"
