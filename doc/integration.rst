@@ -188,7 +188,7 @@ SRAM). The table below gives each level's drop against its share.
 ================ ======== ============ ============ ============ ================
 Level            Share    Limit        VDD drop     VSS drop     Power at TT
 ================ ======== ============ ============ ============ ================
-``sic_top``      2.0%     14 mV        2.42%        2.54%        n/m
+``sic_top``      2.0%     14 mV        2.42%        2.54%        4.0 mW
 ``sic_bank``     1.0%     7 mV         0.23%        0.21%        31.4 mW
 ``sic_weight``   1.0%     7 mV         0.28%        1.11%        34.9 mW
 Top and a        3.0%     21 mV        2.70%        3.65%
@@ -469,7 +469,7 @@ repository gives with their figures.
 ================ ============ =====================================================
 Level            Verdict      Items left open
 ================ ============ =====================================================
-``sic_top``      not final   setup on the scan feed into ``u_bank3`` (-20.7 ps),
+``sic_top``      FAIL         setup on the scan feed into ``u_bank3`` (-20.7 ps),
                               hold on one skid input (-6.3 ps at SS), slew at two
                               APB outputs, IR at the weight engine (2.54%), and the
                               partitions' own verdicts

@@ -574,9 +574,10 @@ before routing keeping 30% of the slew limit in hand. The tree stage added
 took five passes (4,844, 777, 434, 13 and 0 markers) in 25 minutes at
 11.6 GB.
 
-Its sign-off run passed routing, LVS and clocks on every item but the one
-that asked for the stale rows of top-f1 in ``signoff/pending`` to be
-removed: the shorts beside ``u_bank0``, the router markers and the
+Its sign-off run (SIGNOFF FAIL, 22 checks passed, power 164.5 mW with the
+partitions' own runs, 4.0 mW in the top's cells) passed routing, LVS, DRC
+(0 markers) and clocks on every item but the one that asked for the stale
+rows of top-f1 in ``signoff/pending`` to be removed: the shorts beside ``u_bank0``, the router markers and the
 clock-pin slew (top-f1: 61.9 ps at TT) are gone. What it left:
 
 - setup -20.7 ps at SS in ``func`` on ``scan_in[5]`` into ``u_bank3/scan_in``,

@@ -47,9 +47,9 @@ pending list only.
 | SLVT share | at most 25% at each level | bank 8.4%, weight engine 5.6% | route-r4, route-r5 |
 | Outline | at most the area at RTL freeze | bank 26,868 um^2 (26,870), weight engine 21,521 um^2 (21,530), top 159,262 um^2 (159,270) | sign-off |
 | Static IR drop | at most 3% per rail (partition share 1%) | bank 0.23%; weight engine 1.11% on VSS, over its share; top 2.42% on VDD and 2.54% on VSS at `u_weight`, over its 2.0% share | sign-off |
-| Power | no target; reported | bank 31.4 mW, weight engine 34.9 mW at TT with the bench's activity; top not yet read from its run | sign-off |
+| Power | no target; reported | bank 31.4 mW, weight engine 34.9 mW at TT with the bench's activity; top 164.5 mW in all, of which 4.0 mW in its own cells | sign-off |
 | Port-register skew | at most 50 ps | bank 10.8 ps; weight engine 51.8 ps at FF | sign-off |
-| DRC, LVS, routing | no marker | bank and weight engine pass; top: routing clean (0 markers, 0 shorts) and LVS passes; its DRC had not finished when this table was written | sign-off |
+| DRC, LVS, routing | no marker | bank and weight engine pass; top: routing clean (0 markers, 0 shorts), LVS and DRC pass (each failed only on its stale pending row) | sign-off |
 | Coverage | at least 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
 | Cells (plan) | bank 22,000, weight 20,000, top 10,000 | bank 61,997, weight 36,665 synthesized (the specification gives each unit's count) | synthesis of 027d53e |
 
@@ -101,9 +101,9 @@ Open (each listed in `signoff/pending` with its figure, or below):
   top's 2.0% share, since the engine's 34.9 mW, counted at the top for the
   first time, enters over its 21 M6 straps. The keep-outs in the top's grid
   removed the shorts and router markers of top-f1, and the split leaves its
-  clock-pin slew miss. Its sign-off run failed routing, LVS and clocks only
-  on the item that asked for their stale rows in `signoff/pending` to be
-  removed. The partitions' runs do not pass, so its levels check fails.
+  clock-pin slew miss. Its sign-off run (SIGNOFF FAIL, 22 checks passed)
+  failed routing, LVS, DRC and clocks only on the item that asked for their
+  stale rows in `signoff/pending` to be removed. The partitions' runs do not pass, so its levels check fails.
 - Flat timing fails on the same causes: func setup -62.1 ps at SS on the
   scan feed into `u_bank3`, and func and shift hold -52.1 ps at FF inside
   the weight engine. `make targets` passes its floorplan, layout, round-trip
