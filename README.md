@@ -44,7 +44,7 @@ pending list only.
 | One symbol of 1536 updates | at most 35,700 cycles | 33,092 | bench workload |
 | Round trip, longest | at most 56 cycles | 52 | bench workload (monitor over APB) |
 | Round trip spread over banks | 0 | 0 (52 cycles at each bank) | bench workload |
-| SLVT share | at most 25% at each level | bank 8.4%, weight engine 5.6% | route-r4, route-r5 |
+| SLVT share | at most 25% at each level | bank 11.3%, weight engine 7.4%, top 0.5% of the final layouts' logic cells | `make targets` on route-r4, route-r5, top-f2 |
 | Outline | at most the area at RTL freeze | bank 26,868 um^2 (26,870), weight engine 21,521 um^2 (21,530), top 159,262 um^2 (159,270) | sign-off |
 | Static IR drop | at most 3% per rail (partition share 1%) | bank 0.23%; weight engine 1.11% on VSS, over its share; top 2.42% on VDD and 2.54% on VSS at `u_weight`, over its 2.0% share | sign-off |
 | Power | no target; reported | bank 31.4 mW, weight engine 34.9 mW at TT with the bench's activity; top 164.5 mW in all, of which 4.0 mW in its own cells | sign-off |
