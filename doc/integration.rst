@@ -478,7 +478,8 @@ Level            Verdict      Items left open
 ``sic_weight``   FAIL         setup (-30.9 ps), hold (-52.1 ps at FF), slew at 65
                               pins, port-register skew (51.8 ps) and VSS drop
                               (1.11%); four checks failed on stale pending rows
-                              and one on the old return budget
+                              and one on the old return budget, and all five
+                              pass when run again
 Own checks       fail         flat timing fails (section 11), and the clock-tree
                               part of the targets with it; the scan flush and
                               the four-state check pass

@@ -555,7 +555,9 @@ gate-level bench and power passed every item but the one that asked for
 their stale rows in ``signoff/pending`` to be removed (they were removed
 during the run, which reads the list at its start), and ``sdc`` held the
 return inputs to the 650 ps of the configuration's port table, which now
-gives 550 ps. Those checks were not run again.
+gives 550 ps. Run again on the same layout with ``signoff run --only``
+(equiv; then slack, sdc, rtl, gatesim and power), all five passed, and
+slack stayed open as above.
 
 Top on the partitions of route-r4 and route-r5 (top-f2, eco-t2)
 ===============================================================

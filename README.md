@@ -92,7 +92,8 @@ Open (each listed in `signoff/pending` with its figure, or below):
   failed equivalence, the RTL comparison, the gate-level bench and power on
   one item each, which asked for their stale rows in `signoff/pending` to
   be removed, and `sdc` on the return inputs' budget, which the
-  configuration now gives as 550 ps; those checks were not run again.
+  configuration now gives as 550 ps; run again with `signoff run --only`
+  on the same layout, all five pass.
 - Top (top-f2): the scan feed from `scan_in[5]` crosses the strip into
   the far bank `u_bank3` and misses setup by 20.7 ps in the functional mode,
   which still times it; hold misses by 6.3 ps at SS on one input into the
