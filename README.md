@@ -30,8 +30,7 @@ Bench figures come from `signoff run --only bench` on the RTL of commit
 46a998f), route-r5 (flow and constraints of 31955a9) and top-f2 (flow of
 1c733ee), recorded in `runs/signoff.csv`, and from the runs of
 `runs/runs.rst`. CI passed in a fresh clone with an empty HOME on 3843074
-(20.6 minutes); later commits change documents, views, sign-off configurations and the
-pending list only.
+(20.6 minutes) and again on 5abf155.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
