@@ -113,6 +113,11 @@ export SIC_ECO_SETUP        = 0
 export SIC_ECO_SETUP_MARGIN = 10
 export SIC_ECO_HOLD_MARGIN  = 0
 export SIC_ECO_SLEW_MARGIN  = 30
+# Register clock pins: sign-off's bar at the typical corner (ps), and the
+# margin (percent) below it at which the ECO splits a leaf on the extracted
+# slow corner
+export SIC_CLOCK_SLEW            ?= 60
+export SIC_ECO_CLOCK_SLEW_MARGIN  = 10
 export GDS_ALLOW_EMPTY       = fake.*
 
 # ------------------------------------------------------------
