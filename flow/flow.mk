@@ -80,7 +80,7 @@ FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SI
 FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
 FLOW_ECO_VARS       = SIC_ECO SIC_ECO_SETUP SIC_CLOCK_SLEW SIC_ECO_CLOCK_SLEW_MARGIN SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
-FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
+FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl eco_clock.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
 
 FLOW_FLOORPLAN_TCL = $(addprefix flow/scripts/,floorplan_util.tcl pins.tcl macro_place.tcl \
                        top_partitions.tcl scan_swap.tcl tap_clear.tcl set_rc.tcl)
@@ -109,7 +109,12 @@ FORCE:
 # a second one, which routes their cells' nets again as well.
 flow_eco = $(FLOW_ROUTE_LOCK) $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/prefinal.odb SIC_SPEF=$(call flow_dir,$(1))/prefinal.spef \
              SIC_OUT=$(call flow_results,$(1))/5_route.odb SIC_ECO_NO_ACCESS=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
-             RUN_LOG_NAME_STEM=$(3) run)
+             SIC_ECO_CLOCK=$(call flow_dir,$(1))/eco_clock.txt RUN_LOG_NAME_STEM=$(3) run)
+# The register clock pins over the clock slew bar, read on the extracted
+# slow corner, for the ECO's leaf copies
+flow_eco_clock = $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/prefinal.odb SIC_SPEF=$(call flow_dir,$(1))/prefinal.spef \
+                   SIC_OUT=$(call flow_dir,$(1))/eco_clock.txt RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_clock.tcl \
+                   RUN_LOG_NAME_STEM=5_4_eco_clock run)
 flow_eco_log = $(call flow_dir,$(1))/logs/asap7/$(1)/base/$(2).log
 
 # ------------------------------------------------------------
@@ -196,6 +201,8 @@ $(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco.key
 	  echo "flow: SIC_ECO=0, so the final stage of $(1) takes the routed database without the ECO"; \
 	  cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; \
 	else \
+	rm -f $(call flow_dir,$(1))/eco_clock.txt $(call flow_eco_log,$(1),5_4_eco); \
+	$(call flow_eco_clock,$(1)) && \
 	$(call flow_eco,$(1),,5_4_eco) || \
 	  { sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call flow_eco_log,$(1),5_4_eco) | sort -u \
 	      > $(call flow_dir,$(1))/eco_no_access.txt; \

@@ -17,88 +17,7 @@ read_db $::env(SIC_DB)
 # Fillers go before the parasitics are read, since removing cells later
 # would leave the estimator with nets to update that repair refuses.
 remove_fillers
-set ::clock_tree_built 1
-read_sdc $::env(SIC_SDC)
-source $::env(SIC_SCRIPTS)/set_rc.tcl
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-set_propagated_clock [all_clocks]
-
-# Nets that repair touches are estimated from placement; every other net
-# keeps its extracted parasitics at both corners.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SIC_SPEF)
-}
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
 set block [ord::get_db_block]
-set out $::env(SIC_OUT)
-
-proc eco_figures {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-    $label $setup $hold $slew $cap]
-  return [list $setup $hold $slew $cap]
-}
-
-# ------------------------------------------------------------
-# Register clock pins over the clock slew bar
-# ------------------------------------------------------------
-
-# Sign-off holds each register's clock pin to SIC_CLOCK_SLEW ps at the
-# typical corner. The tree stage judges its leaves on placement estimates,
-# which can read a leaf wire that detours round an SRAM at half its routed
-# slew (the weight engine's u_update/combine_tap_q[3], route-r6: 39.6 ps
-# estimated, 71.4 ps extracted at SS, 67.4 ps at sign-off's typical
-# corner). Here the extracted slow corner judges them, against the bar
-# less SIC_ECO_CLOCK_SLEW_MARGIN percent.
-set clock_slew_target [expr {$::env(SIC_CLOCK_SLEW) * (100.0 - $::env(SIC_ECO_CLOCK_SLEW_MARGIN)) / 100.0}]
-
-proc eco_pin_slew {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-
-# Clock pins of registers over the target, by leaf net
-proc eco_clock_slew_misses {target} {
-  set misses [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match "SDF*" $master] && ![string match "DFF*" $master]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set slew [eco_pin_slew $iterm]
-    if {$slew > $target} {
-      dict lappend misses [$net getName] [list $iterm $slew]
-    }
-  }
-  return $misses
-}
-
-set clock_misses [eco_clock_slew_misses $clock_slew_target]
-puts [format "eco: %d register clock pins over %.1f ps at the slow corner" \
-  [llength [concat {*}[dict values $clock_misses]]] $clock_slew_target]
-
-lassign [eco_figures "before"] setup hold slew cap
-if {$setup >= $::env(SIC_ECO_SETUP) && $hold >= 0 && $slew == 0 && $cap == 0 && [dict size $clock_misses] == 0} {
-  puts "eco: nothing to mend"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  write_db $out
-  exit 0
-}
 
 # ------------------------------------------------------------
 # State before repair
@@ -133,6 +52,110 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------
+# Clock leaf copies
+# ------------------------------------------------------------
+
+# eco_clock.tcl has named, from the extracted slow corner, the register
+# clock pins that a copy of their leaf buffer is to take over. The copies
+# are made here, before any parasitics are read; each stands at the centre
+# of its pins, is legalised with the other new cells, and both leaf nets
+# are routed again.
+if {![file exists $::env(SIC_ECO_CLOCK)]} {
+  error "eco: no clock leaf list $::env(SIC_ECO_CLOCK)"
+}
+set channel [open $::env(SIC_ECO_CLOCK) r]
+set splits 0
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name worst pins
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no clock leaf $name"
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  incr splits
+  set copy [odb::dbInst_create $block $master "eco_clock_split_$splits"]
+  set copy_net [odb::dbNet_create $block "eco_clock_split_net_$splits"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the clock pin $pin"
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if {[$iterm getNet] ne $net} {
+      error "eco: the clock pin $pin is not on $name"
+    }
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  puts [format "eco: clock leaf %s at %s ps: %d pins to a copy of %s at (%.1f, %.1f) um" \
+    $name $worst [llength $pins] [$buffer getName] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+close $channel
+puts "eco: $splits clock leaves split"
+
+set ::clock_tree_built 1
+read_sdc $::env(SIC_SDC)
+source $::env(SIC_SCRIPTS)/set_rc.tcl
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+set_propagated_clock [all_clocks]
+
+# Nets that repair touches are estimated from placement; every other net
+# keeps its extracted parasitics at both corners.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SIC_SPEF)
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set out $::env(SIC_OUT)
+
+proc eco_figures {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $label $setup $hold $slew $cap]
+  return [list $setup $hold $slew $cap]
+}
+
+lassign [eco_figures "before"] setup hold slew cap
+if {$setup >= $::env(SIC_ECO_SETUP) && $hold >= 0 && $slew == 0 && $cap == 0 && $splits == 0} {
+  puts "eco: nothing to mend"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $out
+  exit 0
+}
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 
@@ -149,72 +172,6 @@ if {[env_var_exists_and_non_empty SIC_ECO_PRE_TCL]} {
   source $::env(SIC_ECO_PRE_TCL)
 }
 #
-# A leaf with register clock pins over the target gets a copy of its
-# buffer, driven from the same net, beside the pins that miss, and the copy
-# takes them over; where they are half the leaf or more, the copy takes the
-# far half of the leaf's pins across the longer side of their extent, as
-# the top's tree stage splits its leaves. The copy is legalised with the
-# other new cells, and both leaf nets are routed again.
-set splits 0
-dict for {name entries} $clock_misses {
-  set net [$block findNet $name]
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-    error "eco: clock leaf $name has no buffer to copy"
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y $iterm]
-    }
-  }
-  set missing [lmap entry $entries {lindex $entry 0}]
-  if {2 * [llength $missing] < [llength $sinks]} {
-    set moved [lmap sink $sinks {expr {[lsearch -exact $missing [lindex $sink 2]] >= 0 ? $sink : [continue]}}]
-  } else {
-    set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
-    set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set low [lrange $sinks 0 [expr {$half - 1}]]
-    set high [lrange $sinks $half end]
-    set moved [expr {[lindex [list $driver_x $driver_y] $axis] <= [lindex [lindex $high 0] $axis] ? $high : $low}]
-  }
-  set buffer [$driver getInst]
-  set master [$buffer getMaster]
-  incr splits
-  set copy [odb::dbInst_create $block $master "eco_clock_split_$splits"]
-  set copy_net [odb::dbNet_create $block "eco_clock_split_net_$splits"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set x 0
-  set y 0
-  foreach sink $moved {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr x [lindex $sink 0]
-    incr y [lindex $sink 1]
-  }
-  set x [expr {$x / [llength $moved]}]
-  set y [expr {$y / [llength $moved]}]
-  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  puts [format "eco: clock leaf %s split: %d of its %d pins, worst %.1f ps, go to a copy of %s at (%.1f, %.1f) um" \
-    $name [llength $moved] [llength $sinks] [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] \
-    [$buffer getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-}
-puts "eco: $splits clock leaves split"
-
 # Repair estimates the nets it judges by their Steiner trees, so it finds
 # fewer slew misses than the extracted parasitics give (15 nets for 60 pin
 # misses on the weight engine after routing). It runs with a margin, and
