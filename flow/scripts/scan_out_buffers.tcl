@@ -63,3 +63,5 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "scan_out_buffers: $moved port buffers moved beside their pins"
+
+source $::env(SIC_SCRIPTS)/tie_cells.tcl
