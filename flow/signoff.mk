@@ -83,6 +83,7 @@ $(FLAT_OUT)/%.rpt: $(FLAT_NETLISTS) flow/scripts/flat_timing.tcl $(FLOW_SDC_TOP)
 	grep '^flat_timing:' $@.log
 	mv $@.new.paths $@.paths
 	mv $@.new.skew $@.skew
+	mv $@.new.ports $@.ports
 	mv $@.new $@
 
 FLOW_SDC_TOP = $(call FLOW_SDC,sic_top)

@@ -121,6 +121,62 @@ set channel [open $report w]
 puts $channel [format "mode %s corner %s %s worst %.1f ps total %.1f ps violating %d" \
                  $mode $corner $kind $worst $total $ends]
 close $channel
+
+# ------------------------------------------------------------
+# Partition port groups
+# ------------------------------------------------------------
+
+# The worst slack of the paths through each group of partition pins, for
+# the integration notes' budget table. A pattern that matches no pin stops
+# the run; a group with no timed path through it reads "none".
+# get_property gives a path's slack in the constraints' unit, ps.
+set port_groups {
+  weight_stream_in   {u_weight/s_obs_* u_weight/m_wgt_tready}            input
+  weight_stream_out  {u_weight/s_obs_tready u_weight/m_wgt_*}            output
+  weight_wiss        {u_weight/wiss_*}                                   input
+  weight_returns     {u_weight/retw_* u_weight/rete_*}                   input
+  weight_to_banks    {u_weight/obs_head_* u_weight/beat_taken u_weight/gain_* u_weight/rd_done} output
+  weight_rd_addr     {u_weight/rd_addr*}                                 input
+  weight_rd_data     {u_weight/rd_data*}                                 output
+  weight_rst_raw_n   {u_weight/rst_raw_n}                                input
+  bank_iss_in        {u_bank*/iss_in_*}                                  input
+  bank_iss_out       {u_bank*/iss_out_*}                                 output
+  bank_ret_in        {u_bank*/ret_in_*}                                  input
+  bank_ret_out       {u_bank*/ret_out_*}                                 output
+  control_in         {u_bank*/rst_n u_bank*/bank_id* u_bank*/far u_weight/rst_n} input
+  scan               {u_bank*/scan_in u_bank*/scan_out u_weight/scan_in u_weight/scan_out} both
+}
+set channel [open $report.ports w]
+foreach {group patterns direction} $port_groups {
+  set pins {}
+  foreach pattern $patterns {
+    set found [get_pins -quiet $pattern]
+    if {[llength $found] == 0} {
+      fail "no pin matches $pattern"
+      continue
+    }
+    foreach pin $found {
+      if {$direction eq "both" || [get_property $pin direction] eq $direction} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "no $direction pin in the port group $group"
+    continue
+  }
+  set paths [find_timing_paths -through $pins -path_delay $check]
+  if {[llength $paths] == 0} {
+    set slack none
+  } else {
+    set slack [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  puts $channel [format "port group %s %s %s %d pins worst %s" $group $mode $kind [llength $pins] $slack]
+  puts [format "flat_timing: port group %s: %d pins, worst %s slack %s" $group [llength $pins] $kind \
+    [expr {$slack eq "none" ? "none" : "$slack ps"}]]
+}
+close $channel
+
 report_checks -path_delay $check -group_path_count 20 -format end > $report.paths
 report_checks -path_delay $check -fields {fanout cap slew} -digits 1 >> $report.paths
 report_clock_skew -digits 1 > $report.skew
