@@ -57,16 +57,16 @@ sic_weight,bench_round_trip_cycles,52
 sic_weight,bench_round_trip_spread_cycles,0
 sic_weight,bench_symbol_cycles,33092
 sic_weight,bench_update_interval_cycles,86
-sic_weight,cell_area_um2,5668.19
+sic_weight,cell_area_um2,5674.7
 sic_weight,core_area_um2,21196.3
 sic_weight,die_area_um2,21521.4
 sic_weight,excepted_endpoints,16
 sic_weight,exceptions,6
-sic_weight,hold_slack_ns,0.001434
+sic_weight,hold_slack_ns,0.001456
 sic_weight,max_delays_ns,1
 sic_weight,period_ns,1
-sic_weight,power_mw,34.5821
-sic_weight,setup_slack_ns,-0.00032
+sic_weight,power_mw,34.5877
+sic_weight,setup_slack_ns,0.012709
 sic_weight,synth_cells,36665
 sic_weight,timed_endpoints,18284
-sic_weight,wire_length_um,311023
+sic_weight,wire_length_um,310274
