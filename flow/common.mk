@@ -113,6 +113,9 @@ export SIC_ECO_SETUP        = 0
 export SIC_ECO_SETUP_MARGIN = 10
 export SIC_ECO_HOLD_MARGIN  = 0
 export SIC_ECO_SLEW_MARGIN  = 30
+# Nets that the ECO routes again: "changed" (those of new, resized and moved
+# cells and their neighbours) or "all" (every net, on its kept guides)
+export SIC_ECO_REROUTE     ?= changed
 # Register clock pins: sign-off's bar at the typical corner (ps), and the
 # margin (percent) below it at which the ECO splits a leaf on the extracted
 # slow corner

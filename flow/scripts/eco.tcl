@@ -360,6 +360,31 @@ foreach name [lsort [array names dirty]] {
 }
 puts "eco: $changed_insts cells new, resized or moved; $changed_nets nets with other pins; $destroyed wires removed"
 
+# With SIC_ECO_REROUTE set to "all", every other net loses its wires too
+# and keeps its guides, so that detailed routing builds the whole level
+# again on the guides of the global route. The incremental routing of the
+# bank stopped twice on registers' scan-enable pins without access points,
+# 10 um and more from any changed cell and on nets that the ECO had not
+# touched (DRT-1231 on u_engine/g_entry[29].value_q[8] and, after those
+# nets were routed again, on u_engine/den_ready, eco-b3). Only the marked
+# nets are routed again globally.
+if {[env_var_exists_and_non_empty SIC_ECO_REROUTE] && $::env(SIC_ECO_REROUTE) eq "all"} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [info exists dirty([$net getName])]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr kept
+    }
+  }
+  puts "eco: the wires of $kept other nets removed, their guides kept"
+} elseif {[env_var_exists_and_non_empty SIC_ECO_REROUTE] && $::env(SIC_ECO_REROUTE) ne "changed"} {
+  error "eco: SIC_ECO_REROUTE is $::env(SIC_ECO_REROUTE), not changed or all"
+}
+
 # Each net without wires is marked for the global router by taking one of
 # its pins off and back on, since a net whose pins stand where they stood
 # keeps its old guides.

@@ -41,3 +41,8 @@ export MAX_ROUTING_LAYER = M6
 
 export SIC_SCAN_CHAINS = clk 0
 export SIC_UTILISATION = 54 3
+
+# The ECO's incremental detailed routing stopped twice on scan-enable pins
+# without access points, on nets that it had not touched (eco-b3), so the
+# bank's ECO routes every net again on the kept guides.
+export SIC_ECO_REROUTE = all
