@@ -87,14 +87,6 @@ export SIC_TRUNK_STEPS      = 24
 # buffers at their clock pins, ahead of the ECO's repair.
 export SIC_ECO_PRE_TCL      = $(SIC_SCRIPTS)/eco_align_top.tcl
 
-# The top takes no ECO. Its ECO reads hold with both corners loaded in one
-# session, which gave the fast corner slow latencies up to the partitions'
-# pins: on top-f3 it read -3.5 ps of hold where sign-off, one corner at a
-# time, read +8.2 ps at FF, and its repair would have cost a detailed route
-# for a miss that sign-off does not see. Top-f3's one sign-off miss, a tie
-# cell's wire, is mended at placement (tie_cells.tcl).
-export SIC_ECO = 0
-
 # The top's repair after the tree, without SRAM taps, after gated
 # branches are brought within 30 ps of the mean register arrival
 export POST_CTS_TCL            = $(SIC_SCRIPTS)/cts_repair_top.tcl
