@@ -241,14 +241,14 @@ flat timing of the final netlists (section 11).
 =========== ====== ================================ ================================ ============
 Clock       Corner Shortest insertion delay         Longest insertion delay          Skew
 =========== ====== ================================ ================================ ============
-``clk``     SS     366.9 ps (an SRAM of u_bank3)    587.5 ps (u_weight/u_update)     220.6 ps
-``clk``     FF     240.9 ps (an SRAM of u_weight)   394.4 ps (u_weight/u_update)     153.5 ps
-``pclk``    SS     186.6 ps                         225.9 ps                         39.3 ps
-``pclk``    FF     133.7 ps                         163.7 ps                         30.0 ps
+``clk``     SS     405.3 ps (an SRAM of u_bank0)    610.0 ps (u_weight/u_update)     204.7 ps
+``clk``     FF     254.0 ps (an SRAM of u_weight)   407.2 ps (u_weight/u_update)     153.3 ps
+``pclk``    SS     188.2 ps                         223.5 ps                         35.4 ps
+``pclk``    FF     129.1 ps                         155.4 ps                         26.3 ps
 =========== ====== ================================ ================================ ============
 
 The figures come from the flat runs of func at SS and FF on the layouts of
-route-r7, route-r6 and top-f3 (rising edges). The SRAM clocks run early by
+eco-b4, eco-w1 and top-f4 (rising edges). The SRAM clocks run early by
 design (specification, section 7), so the spread includes that lead; the
 registers' own skew is what sign-off holds at each level.
 
@@ -391,27 +391,31 @@ and hold at FF in ``func``.
 ================================= ====== ===== ============ ============ ============
 Ports                             Level  Dir   Budget       Setup at SS  Hold at FF
 ================================= ====== ===== ============ ============ ============
-``s_obs_*``, ``m_wgt_tready``     weight in    500 ps       n/m          n/m
-``s_obs_tready``, ``m_wgt_*``     weight out   500 ps       n/m          n/m
-``wiss_*``                        weight in    650 ps       n/m          n/m
-``retw_*``, ``rete_*``            weight in    550 ps       n/m          n/m
-``obs_head_*``, ``beat_taken``,   weight out   650 ps       n/m          n/m
+``s_obs_*``, ``m_wgt_tready``     weight in    500 ps       160.9 ps     24.5 ps
+``s_obs_tready``, ``m_wgt_*``     weight out   500 ps       144.9 ps     52.9 ps
+``wiss_*``                        weight in    650 ps       411.2 ps     17.2 ps
+``retw_*``, ``rete_*``            weight in    550 ps       265.6 ps     60.7 ps
+``obs_head_*``, ``beat_taken``,   weight out   650 ps       319.1 ps     50.5 ps
 ``gain_*``, ``rd_done``
-``rd_addr``                       weight in    200 ps       n/m          n/m
-``rd_data``                       weight out   250 ps       n/m          n/m
-``rst_raw_n``                     weight in    1 ns, no     n/m          none
+``rd_addr``                       weight in    200 ps       147.6 ps     166.5 ps
+``rd_data``                       weight out   250 ps       147.6 ps     55.3 ps
+``rst_raw_n``                     weight in    1 ns, no     144.9 ps     none
                                                hold
-``iss_in_*``                      bank   in    650 ps       n/m          n/m
-``iss_out_*``                     bank   out   650 ps       n/m          n/m
-``ret_in_*``                      bank   in    650 ps       n/m          n/m
-``ret_out_*``                     bank   out   650 ps       n/m          n/m
-``rst_n``, ``bank_id``, ``far``   both   in    650 ps       n/m          n/m
-``scan_in``, ``scan_out``         both   both  500 ps       n/m          n/m
+``iss_in_*``                      bank   in    650 ps       243.9 ps     33.6 ps
+``iss_out_*``                     bank   out   650 ps       428.4 ps     43.3 ps
+``ret_in_*``                      bank   in    650 ps       406.7 ps     98.3 ps
+``ret_out_*``                     bank   out   650 ps       265.6 ps     60.7 ps
+``rst_n``, ``bank_id``, ``far``   both   in    650 ps       308.0 ps     69.7 ps
+``scan_in``, ``scan_out``         both   both  500 ps       122.5 ps     37.4 ps
 ================================= ====== ===== ============ ============ ============
 
-The flat runs do not report the worst slack at each port group (n/m above);
-their worst paths, which section 11 gives, lie inside the banks, not at
-partition ports. Hold is split at the bank's bus ports: their outputs keep
+The slacks are the worst of the paths through each group's partition
+pins in the flat runs of ``func`` on the layouts of eco-b4, eco-w1 and
+top-f4 (``make flat-timing`` writes them beside each run's report, as
+``RUN.rpt.ports``). Every group meets its paths with room at both corners;
+the worst paths of the whole block, which section 11 gives, lie inside the
+banks. The scan group has timed paths in ``func`` as well; which arcs they run
+through was not read. Hold is split at the bank's bus ports: their outputs keep
 their data 40 ps past the mean clock and their inputs count on it. The return buses
 take 550 ps, since they come from the near banks' return registers across
 the 10.8 um channel. The budgets stand in each partition's budget
@@ -431,16 +435,16 @@ and hold at FF. The table below gives the results.
 ========= ====== ====== ============ ============ =====================
 Mode      Corner Check  Worst slack  Total slack  Endpoints below zero
 ========= ====== ====== ============ ============ =====================
-``func``  SS     setup  -64.7 ps     -606.8 ps    37
-``func``  FF     hold   +7.1 ps      0            0
-``shift`` SS     setup  +153.2 ps    0            0
-``shift`` FF     hold   +11.7 ps     0            0
+``func``  SS     setup  -20.6 ps     -149.8 ps    20
+``func``  FF     hold   +7.0 ps      0            0
+``shift`` SS     setup  +144.9 ps    0            0
+``shift`` FF     hold   +11.4 ps     0            0
 ========= ====== ====== ============ ============ =====================
 
-The runs are those of ``make flat-timing`` on the layouts of route-r7,
-route-r6 and top-f3. Every setup miss lies inside a bank, on the multiplier
-input registers of ``u_cmac`` that miss at the bank's own sign-off as well
-(worst ``u_bankN/u_engine/g_unit[1].u_cmac/a_re_q[13]``, -64.7 ps in each
+The runs are those of ``make flat-timing`` on the layouts of eco-b4 (bank),
+eco-w1 (weight engine) and top-f4. Every setup miss lies inside a bank, on
+the reciprocal unit's registers that miss at the bank's own sign-off as well
+(worst ``u_bankN/u_engine/u_scalar/u_recip/normal_q[19]``, -20.6 ps in each
 bank), so no path across a partition boundary misses. Every net that a pin
 loads carries extracted parasitics in these runs. The SRAMs are timed by
 their typical-only views with a 10% derate, so every figure of this section

@@ -234,10 +234,11 @@ check {[llength $plain] == 0} "every flop but synchronizer first stages scans[ex
 
 # Next stage of a chain after a net: the scan flop whose SI it feeds, or
 # the scan output. Repair may have put buffers on a link, so the search
-# passes through buffers and inverters.
+# passes through buffers and inverters, up to 64 of them: top-f4's return
+# of chain 0 across the top to scan_out[0] took more than six.
 proc chain_successor {net port} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach net $nets {
       if {$port in [$net getBTerms]} {
