@@ -217,7 +217,7 @@ $(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco.key
 	cp $(call flow_results,$(1))/6_final.spef $(call flow_dir,$(1))/final.spef
 	cp $(call flow_results,$(1))/6_final.odb $$@
 
-$(call flow_dir,$(1))/final.gds $(call flow_dir,$(1))/final.v $(call flow_dir,$(1))/final.spef: $(call flow_dir,$(1))/final.odb ;
+$(call flow_dir,$(1))/final.v $(call flow_dir,$(1))/final.spef $(if $(filter sic_top,$(1)),,$(call flow_dir,$(1))/final.gds): $(call flow_dir,$(1))/final.odb ;
 
 $(call flow_dir,$(1))/floorplan_check.rpt: $(call flow_dir,$(1))/place_check.rpt flow/scripts/check_floorplan.tcl
 	$(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/placed.odb RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run) > $$@.new
@@ -252,6 +252,15 @@ image-final-$(1): $(call flow_dir,$(1))/final.odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The top's GDS holds its partitions' GDS, so a partition's new GDS streams
+# the top's again: top-f4's GDS, streamed while the bank's ECO ran, held the
+# bank of route-r7, and sign-off's LVS found the bank not drawn as in its
+# library (eco-b4).
+$(call flow_dir,sic_top)/final.gds: $(call flow_dir,sic_top)/final.odb $(foreach block,$(FLOW_BLOCKS),$(call flow_dir,$(block))/final.gds)
+	$(call orfs,sic_top,do-gds)
+	cp $(call flow_results,sic_top)/6_final.gds $@
+finish-sic_top: $(call flow_dir,sic_top)/final.gds
 
 # ------------------------------------------------------------
 # Abstracts of the partitions
