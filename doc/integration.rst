@@ -198,14 +198,16 @@ SRAM). The table below gives each level's drop against its share.
 ================ ======== ============ ============ ============ ================
 Level            Share    Limit        VDD drop     VSS drop     Power at TT
 ================ ======== ============ ============ ============ ================
-``sic_top``      2.0%     14 mV        1.20%        1.30%        4.2 mW
+``sic_top``      2.0%     14 mV        1.20%        1.30%        164.6 mW in all
 ``sic_bank``     1.0%     7 mV         0.20%        0.19%        31.5 mW
 ``sic_weight``   1.0%     7 mV         0.28%        0.26%        34.6 mW
 Top and a        3.0%     21 mV        1.48%        1.56%
 partition
 ================ ======== ============ ============ ============ ================
 
-The top's power counts its own cells, and each partition's its own run. The
+The figures come from the sign-off runs of top-f4, eco-b4 and eco-w1. The
+top's power is that of the whole block with the bench's workload, and each
+partition's that of its own run. The
 specification plans the supply as fed at points on M9 on a 40 um grid, which
 stand for the chip's grid. Sign-off's analysis feeds each net over its 97
 or 98 M9 straps as ideal sources, so the chip's grid must join every M9 strap of
@@ -479,18 +481,20 @@ What is not signed off
 The block is signed off only where one whole ``signoff run`` of each level
 gives SIGNOFF PASS and the project's own checks pass. No release run has been
 made. The table below gives the verdict of each level in the sign-off runs
-of route-r7, route-r6 and top-f3, whose misses the pending list of the
+of eco-w1, eco-b4 and top-f4, whose misses the pending list of the
 repository gives with their figures.
 
 ================ ============ =====================================================
 Level            Verdict      Items left open
 ================ ============ =====================================================
-``sic_top``      FAIL         slew at one pin (``u_bank1/iss_in_op[1]``, 327.8 ps),
-                              and the partitions' own verdicts
-``sic_bank``     OPEN         setup (-64.7 ps at SS on 9 endpoints of the
-                              multiplier inputs) and slew at 14 pins (331.8 ps)
-``sic_weight``   FAIL         clock-pin slew at one register (67.4 ps at TT) and
-                              setup (-0.3 ps at SS on one endpoint)
+``sic_top``      FAIL         DRC and LVS: the top's GDS of top-f4 holds the bank
+                              of route-r7, not the final bank (the stream is made
+                              again from the partitions' GDS; LVS alone passes on
+                              it, DRC has not run on it); levels, open while the
+                              bank is open
+``sic_bank``     OPEN         setup: -20.6 ps at SS on 5 endpoints of the
+                              reciprocal unit
+``sic_weight``   PASS         none
 Own checks       fail         flat timing fails func setup on the banks' path
                               (section 11), and the clock-tree part of the
                               targets with it; the scan flush and the

@@ -8,13 +8,15 @@ forgetting. It is built in ASAP7 at 1.0 GHz as a top level (`sic_top`), four
 identical matrix-bank partitions (`sic_bank`) and one weight-engine partition
 (`sic_weight`), with 21 SRAM macros.
 
-![Top level after routing (top-f3): four banks and the weight engine in one row](doc/images/sic_top_final.png)
+![Top level after routing (top-f4): four banks and the weight engine in one row](doc/images/sic_top_final.png)
 
-The design is **not signed off**. All three levels were built to GDS and
-through `signoff run` by one `make signoff` in an empty build folder (the
-chain of route-r6, route-r7 and top-f3 in `runs/runs.rst`), without the ECO
-stage (`SIC_ECO=0`). The bank ends in SIGNOFF OPEN (26 checks passed, open on setup and slew), the weight engine in SIGNOFF FAIL (26 passed, one clock pin over its slew limit, open on 0.3 ps of setup) and the top in SIGNOFF FAIL (27 passed, one pin over the slew limit, open on the partitions' verdicts); no level gives SIGNOFF PASS. Each miss stands in `signoff/pending`
-with its figure, and `runs/runs.rst` gives the causes found.
+The design is **not signed off as a whole**. The weight engine gives
+SIGNOFF PASS (eco-w1, 29 checks). The bank gives SIGNOFF OPEN (eco-b4, 28
+checks passed), open on setup only: -20.6 ps at SS on five paths of its
+reciprocal unit. The top gives SIGNOFF FAIL (top-f4, 27 checks passed): its GDS was streamed while the bank's ECO ran and holds the bank of route-r7, so the drc and lvs checks find `sic_bank` not drawn as in its library (eco-b4); its levels check is open on the bank. A run of the lvs check alone on the top's layout streamed again with the bank of eco-b4 passes; DRC has not run on that stream. The bank's setup, the top's levels and
+the flat-timing and clock-tree misses stand in `signoff/pending` with their
+figures; the top's stream is listed under Open below; `runs/runs.rst` gives
+the causes found and the attempts made. No release run has been made.
 
 The `signoff` command installed on the build machine is the project's
 sign-off and a tool that the project needs; only SIGNOFF PASS counts as
@@ -22,32 +24,36 @@ signed off.
 
 ## Targets and results
 
-Bench figures come from `signoff run` on the RTL of commit fcd0295 (the
-sources of the chain). Layout figures come from the sign-off runs of the
-chain, recorded in `runs/signoff.csv`: the partitions' flow inputs are
-those of commit 0268b5a and the top's those of commit b930343. CI passed in
-a fresh clone with an empty HOME on e902c55 (27 minutes); the commits
-after it change only documents.
+Bench figures come from `signoff run` on the RTL of commit fcd0295. Layout
+figures come from the sign-off runs of eco-w1 (weight engine, commit
+1e02e22), eco-b4 (bank, commit 9f41772) and top-f4 (top, commit 9f41772),
+recorded in `runs/signoff.csv`; flat timing, the scan flush, the four-state
+check and `make targets` ran on the same three final layouts. How these
+layouts were built from the chain's routed databases, and why the top's
+layout stands on the bank's views of route-r7, is in `runs/runs.rst`
+("ECO on the chain's layouts"). CI ran in a fresh clone with an empty HOME
+on 9f41772 and ended without an error in 34 minutes; later commits change
+the flow's rule for the top's GDS, documents and pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | WNS >= 0 | bank -64.7 ps (9 endpoints, one multiplier input of `u_cmac` behind a 76 ps skew); weight engine -0.3 ps (1 endpoint); top +138.3 ps | route-r7, route-r6, top-f3 sign-off |
-| Setup at SS, shift | WNS >= 0 | bank +8,935 ps; weight engine +615 ps; top +138.3 ps | same |
-| Hold | WNS >= 0 at every corner | bank +11.5 ps at FF; weight engine +1.4 ps at FF; top +8.2 ps at FF (+13.0 ps at TT, +17.5 ps at SS) | same |
-| Flat timing over the hierarchy | passes | fails func setup only: -64.7 ps at SS on 37 endpoints, the banks' `u_cmac` multiplier inputs as at the bank level (no boundary path misses); func hold +7.1 ps and shift hold +11.7 ps at FF, shift setup +153.2 ps pass; every loaded driver annotated | `make flat-timing` in the chain |
+| Setup at SS, func | WNS >= 0 | bank -20.6 ps (5 endpoints, `u_engine/u_scalar/u_recip/normal_q`); weight engine +12.7 ps; top +58.7 ps (output `s_obs_tready`; +95.3 ps register to register) | eco-b4, eco-w1, top-f4 sign-off |
+| Setup at SS, shift | WNS >= 0 | bank +8,979 ps; weight engine +615 ps; top +130.5 ps | same |
+| Hold | WNS >= 0 at every corner | bank +7.3 ps at FF (return output); weight engine +1.5 ps at FF; top +7.7 ps at FF (+20.6 ps at TT, +42.9 ps at SS) | same |
+| Flat timing over the hierarchy | passes | fails func setup only: -20.6 ps at SS on 20 endpoints, the banks' reciprocal paths as at the bank level (no boundary path misses); func hold +7.0 ps and shift hold +11.4 ps at FF, shift setup +144.9 ps pass; every loaded driver annotated | `make flat-timing` on the three finals |
 | Placed WNS at SS, func | at least -50 ps | bank -4.9 ps, weight engine -2.3 ps | place-r15, place-r14 |
 | Update interval per bank | at most 90 cycles | 86 | bench workload |
 | One symbol of 1536 updates | at most 35,700 cycles | 33,092 | bench workload |
 | Round trip, longest | at most 56 cycles | 52 | bench workload (monitor over APB) |
 | Round trip spread over banks | 0 | 0 (52 cycles at each bank) | bench workload |
-| SLVT share | at most 25% at each level | bank 11.7%, weight engine 8.0%, top 0.3% of the final layouts' logic cells | `make targets` in the chain |
+| SLVT share | at most 25% at each level | bank 11.7%, weight engine 8.0%, top 0.2% of the final layouts' logic cells | `make targets` on the three finals |
 | Outline | at most the area at RTL freeze | bank 26,868 um^2 (26,870), weight engine 21,521 um^2 (21,530), top 159,262 um^2 (159,270) | sign-off |
-| Static IR drop | at most 3% per rail (partition share 1%) | bank 0.20%; weight engine 0.28%; top 1.20% on VDD and 1.30% on VSS (share 2.0%) | sign-off |
-| Power | no target; reported | bank 31.5 mW, weight engine 34.6 mW at TT with the bench's activity; top 164.5 mW in all, of which 4.2 mW in its own cells | sign-off |
-| Port-register skew | at most 50 ps | bank 10.9 ps; weight engine 43.9 ps at FF | sign-off |
-| Clock-pin slew at TT | at most 60 ps | bank 28.5 ps; weight engine 67.4 ps at one register; top passes | sign-off |
-| Signal slew | at most 320 ps | bank 14 pins up to 331.8 ps (FF); weight engine 0 pins; top 1 pin, `u_bank1/iss_in_op[1]` at 327.8 ps (FF) | sign-off |
-| DRC, LVS, routing | no marker | bank and weight engine pass; top routing, LVS and DRC pass | sign-off |
+| Static IR drop | at most 3% per rail (partition share 1%) | bank 0.20% (VDD) and 0.19% (VSS); weight engine 0.28% and 0.26%; top 1.20% on VDD and 1.30% on VSS (share 2.0%) | sign-off |
+| Power | no target; reported | bank 31.5 mW, weight engine 34.6 mW at TT with the bench's activity; top 164.6 mW in all | sign-off |
+| Port-register skew | at most 50 ps | bank 10.9 ps; weight engine 41.5 ps at FF | sign-off |
+| Clock-pin slew at TT | at most 60 ps | bank 28.4 ps; weight engine 35.8 ps; top 49.2 ps | sign-off |
+| Signal slew | at most 320 ps | no pin over: bank worst 261.9 ps, weight engine 252.7 ps; top worst 284.5 ps | sign-off |
+| DRC, LVS, routing | no marker | bank and weight engine pass; top routing passes; DRC and LVS fail on the top-f4 stream, which holds the bank of route-r7 (a run of LVS alone on a stream with the bank of eco-b4 passes) | sign-off |
 | Coverage | at least 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
 | Cells (plan) | bank 22,000, weight 20,000, top 10,000 | bank 61,997, weight 36,665 synthesized (the specification gives each unit's count) | synthesis |
 
@@ -68,40 +74,41 @@ Closed:
   at every level; coverage is 100% of lines and branches.
 - Constraints for both modes at every level, with the port budgets in the
   specification's table, including the hold split at the bank's bus ports.
-- The whole chain from an empty build folder: `make signoff` built all three
-  levels to GDS and through sign-off in one chain (the partitions'
-  sign-off runs within it, the top's run on its own after it, as the runs
-  record says). The bank passes 26 checks and is open on setup and slew;
-  the weight engine passes 26 and misses setup by 0.3 ps on one path and
-  clock-pin slew on one register. The top passes 27, among them setup and
-  hold at every corner, IR (1.30%), routing, LVS and DRC. The rebuilt check, open in those runs
-  since the committed views were the previous layouts', passes at every
-  level with the chain's views committed (`signoff run --only rebuilt`).
+- The weight engine: SIGNOFF PASS on eco-w1, the ECO of route-r6, which
+  also copies leaf buffers beside register clock pins that the extracted
+  layout reads over the clock slew bar.
+- The bank passes every check but setup: the ECO of route-r7 took its
+  setup from -64.7 ps to -20.6 ps and its slew misses (14 pins) to none.
+- The top's one slew miss of top-f3, a tie cell's 209 um wire into two
+  banks, is mended at placement (`tie_cells.tcl`).
+- Scan flush of all seven chains and the four-state check pass on the
+  final netlists; flat timing passes func hold, shift hold and shift setup.
 - Hand-off views of every level (`make handoff`): GDS, netlist, SPEF per
   corner, abstract LEF, Liberty models at SS, TT and FF, SDC per mode and
   port budgets, each read back in a fresh tool session. The abstracts and
-  models of the chain's layouts are committed under `views/`.
+  models of eco-b4, eco-w1 and top-f4 are committed under `views/`, and
+  each level's rebuilt check passes on them.
 
 Open (each listed in `signoff/pending` with its figure, or below):
 
-- Bank (route-r7): setup -64.7 ps at SS on 9 endpoints, the worst from a
-  control register into a multiplier input register with 76 ps of clock
-  skew against it; 14 pins at up to 331.8 ps of slew in `u_engine`. Both are
-  for the ECO stage, which the chain left out, and the skew for the tree.
-- Weight engine (route-r6): setup -0.3 ps at SS on one path in `u_error`,
-  and 67.4 ps of clock-pin slew at TT (limit 60 ps) on one register whose
-  leaf buffer reaches it around two SRAMs. The partitions' tree stage does
-  not yet split leaves by slew as the top's does.
-- Top (top-f3): one top net into `u_bank1/iss_in_op[1]` reaches 327.8 ps
-  of slew at FF. Its levels check fails while the partitions do not pass.
-- Flat timing fails func setup on the banks' multiplier inputs (-64.7 ps,
+- Bank (eco-b4): setup -20.6 ps at SS on 5 endpoints of
+  `u_engine/u_scalar/u_recip/normal_q`. The bank's ECO routes every net
+  again (its incremental routing stopped twice on pins without access
+  points), and the new wires moved these paths after a repair that aimed at
+  10 ps above zero on the old ones. A second repair on the new extraction,
+  or a wider margin for that mode, is the next step; it has not run.
+- Top (top-f4): the full sign-off run failed DRC and LVS on a GDS that held the bank of route-r7 (streamed while the bank's ECO ran). The flow now streams the top's GDS again whenever a partition's GDS changes; a run of the lvs check alone on such a stream passes, and a whole run on it has not been made. Its levels check stays open while the bank is open.
+- Flat timing fails func setup on the banks' reciprocal paths (-20.6 ps,
   the bank's own miss), and `make targets` fails its clock-tree part with
-  it; the other flat runs, the scan flush of all seven chains and the
-  four-state check pass.
-- The ECO stage has not run on these layouts. On a copy of top-f2 it routed
-  clean but left hold at -23.5 ps, so it is not yet a closing step.
-- SIGNOFF PASS at any level, and with it `signoff run --release` and
-  release 1.0, are not reached.
+  it; its other parts pass.
+- The top's layout stands on the bank's views of route-r7, since the
+  bank's ECO finished while the top was routed; its sign-off judges it with
+  the views of eco-b4. `make` therefore rebuilds the top from its floorplan,
+  and the weight engine's ECO (whose script changed after its run), before
+  it would sign them off again; `make signoff` has not run whole on one
+  commit for these layouts.
+- SIGNOFF PASS at the bank and the top, and with it `signoff run --release`
+  and release 1.0, are not reached.
 - Some SRAM clocks stop short of the 50 ps early clock at the tree stage:
   the weight engine's SRAM 2 (39.2 ps) and queue SRAM (40.4 ps read,
   45.5 ps write) and the bank's quarter 0 (45.5 ps).
@@ -135,6 +142,13 @@ to its verdict: a bank about 2 hours 50 minutes from synthesis to GDS
 1 hour 45 minutes (45.6 minutes, 16.9 GB), the top about one hour (24.2
 minutes, 11.7 GB), and a partition's `signoff run` about 40 minutes on four
 threads. The top's own `signoff run` takes about an hour more.
+The ECO stage then adds, on seven threads, about 50 minutes to the weight
+engine (two detailed-routing attempts, the second 17.5 minutes), about
+1 hour 40 minutes to the bank, whose ECO routes every net again
+(`SIC_ECO_REROUTE = all`; 74.7 minutes and 26.2 GB in detailed routing,
+beside the top's routing), and about 45 minutes to the top. Two make
+commands in one build folder must not touch the same level: they compute
+its stage keys at once.
 
 The tools needed are the installed OpenROAD-flow-scripts with its ASAP7
 platform, Yosys, Verilator, Icarus Verilog, KLayout, the system Python with
