@@ -25,9 +25,9 @@ signed off.
 ## Targets and results
 
 Bench figures come from `signoff run` on the RTL of commit fcd0295. Layout
-figures come from the sign-off runs of eco-w1 (weight engine, commit
-1e02e22), eco-b4 (bank, commit 9f41772) and top-f4 (top, commit 9f41772),
-recorded in `runs/signoff.csv`; flat timing, the scan flush, the four-state
+figures come from the sign-off runs of eco-w1 (weight engine, on the files
+of commit 1e02e22), eco-b4 (bank, run on bc9e44c, its record row in
+9f41772) and top-f4 (top, run on 9f41772), recorded in `runs/signoff.csv`; flat timing, the scan flush, the four-state
 check and `make targets` ran on the same three final layouts. How these
 layouts were built from the chain's routed databases, and why the top's
 layout stands on the bank's views of route-r7, is in `runs/runs.rst`
@@ -97,7 +97,11 @@ Open (each listed in `signoff/pending` with its figure, or below):
   points), and the new wires moved these paths after a repair that aimed at
   10 ps above zero on the old ones. A second repair on the new extraction,
   or a wider margin for that mode, is the next step; it has not run.
-- Top (top-f4): the full sign-off run failed DRC and LVS on a GDS that held the bank of route-r7 (streamed while the bank's ECO ran). The flow now streams the top's GDS again whenever a partition's GDS changes; a run of the lvs check alone on such a stream passes, and a whole run on it has not been made. Its levels check stays open while the bank is open.
+- Top (top-f4): the full sign-off run failed DRC and LVS on a GDS that
+  held the bank of route-r7 (streamed while the bank's ECO ran). The flow
+  now streams the top's GDS again whenever a partition's GDS changes; a
+  run of the lvs check alone on such a stream passes, and a whole run on it
+  has not been made. Its levels check stays open while the bank is open.
 - Flat timing fails func setup on the banks' reciprocal paths (-20.6 ps,
   the bank's own miss), and `make targets` fails its clock-tree part with
   it; its other parts pass.
