@@ -116,6 +116,9 @@ export SIC_ECO_SLEW_MARGIN  = 30
 # Nets that the ECO routes again: "changed" (those of new, resized and moved
 # cells and their neighbours) or "all" (every net, on its kept guides)
 export SIC_ECO_REROUTE     ?= changed
+# ECO rounds: 1, or 2 for a second round on the first round's extracted
+# layout, which routes only the nets that it changes
+export SIC_ECO_ROUNDS      ?= 1
 # Register clock pins: sign-off's bar at the typical corner (ps), and the
 # margin (percent) below it at which the ECO splits a leaf on the extracted
 # slow corner

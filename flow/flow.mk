@@ -105,17 +105,41 @@ FLOW_DROP_BLACKBOX_PARAMETERS = s/^(\s*)(sic_bank|sic_weight) \#\(\n.*?\n\s*\) (
 .PHONY: FORCE
 FORCE:
 
-# A first attempt that stops on pins without access points names them for
-# a second one, which routes their cells' nets again as well.
-flow_eco = $(FLOW_ROUTE_LOCK) $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/prefinal.odb SIC_SPEF=$(call flow_dir,$(1))/prefinal.spef \
-             SIC_OUT=$(call flow_results,$(1))/5_route.odb SIC_ECO_NO_ACCESS=$(2) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
-             SIC_ECO_CLOCK=$(call flow_dir,$(1))/eco_clock.txt RUN_LOG_NAME_STEM=$(3) run)
+# The ECO of one round: $(1) level, $(2) database, $(3) parasitics, $(4)
+# file of pins named without access, $(5) log name, $(6) further settings.
+flow_eco = $(FLOW_ROUTE_LOCK) $(call orfs,$(1),SIC_DB=$(2) SIC_SPEF=$(3) \
+             SIC_OUT=$(call flow_results,$(1))/5_route.odb SIC_ECO_NO_ACCESS=$(4) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl \
+             SIC_ECO_CLOCK=$(call flow_dir,$(1))/eco_clock.txt RUN_LOG_NAME_STEM=$(5) $(6) run)
 # The register clock pins over the clock slew bar, read on the extracted
-# slow corner, for the ECO's leaf copies
-flow_eco_clock = $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/prefinal.odb SIC_SPEF=$(call flow_dir,$(1))/prefinal.spef \
+# slow corner of $(2) and $(3), for the ECO's leaf copies
+flow_eco_clock = $(call orfs,$(1),SIC_DB=$(2) SIC_SPEF=$(3) \
                    SIC_OUT=$(call flow_dir,$(1))/eco_clock.txt RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_clock.tcl \
-                   RUN_LOG_NAME_STEM=5_4_eco_clock run)
+                   RUN_LOG_NAME_STEM=$(4) run)
 flow_eco_log = $(call flow_dir,$(1))/logs/asap7/$(1)/base/$(2).log
+FLOW_ECO_ATTEMPTS = 4
+
+# The attempts of one round, with the arguments of flow_eco but the fourth.
+# An attempt that stops on pins without access points (DRT-1231) names
+# them for the next, which routes their cells' nets again as well, up to
+# FLOW_ECO_ATTEMPTS attempts or until an attempt names no new pin. The
+# shell status is that of the last attempt.
+define flow_eco_round
+( rm -f $(call flow_dir,$(1))/eco_no_access.txt; touch $(call flow_dir,$(1))/eco_no_access.txt; \
+ok=0; attempt=1; stem=$(4); access=; \
+while :; do \
+  rm -f $(call flow_eco_log,$(1),$$$$stem); \
+  if $(call flow_eco,$(1),$(2),$(3),$$$$access,$$$$stem,$(5)); then ok=1; break; fi; \
+  before=$$$$(wc -l < $(call flow_dir,$(1))/eco_no_access.txt); \
+  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call flow_eco_log,$(1),$$$$stem) \
+    >> $(call flow_dir,$(1))/eco_no_access.txt; \
+  sort -u -o $(call flow_dir,$(1))/eco_no_access.txt $(call flow_dir,$(1))/eco_no_access.txt; \
+  after=$$$$(wc -l < $(call flow_dir,$(1))/eco_no_access.txt); \
+  attempt=$$$$((attempt + 1)); \
+  if [ $$$$after -le $$$$before ] || [ $$$$attempt -gt $(FLOW_ECO_ATTEMPTS) ]; then break; fi; \
+  echo "flow: ECO attempt $$$$attempt of $(1) ($(4)) routes the cells of $$$$after pins named without access again"; \
+  stem=$(4)_retry$$$$attempt; access=$(call flow_dir,$(1))/eco_no_access.txt; \
+done; test $$$$ok = 1 )
+endef
 
 # ------------------------------------------------------------
 # Stages of one level
@@ -189,27 +213,43 @@ $(call flow_dir,$(1))/eco.key: FORCE $(call flow_dir,$(1))/prefinal.odb
 	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/prefinal.key $(FLOW_ECO_TCL),$(FLOW_ECO_VARS))
 
 # The ECO mends the last setup and slew misses on the routed database and
-# writes it back as the flow's routed result; the final stage then runs
-# again on it and writes the database, the GDS, the netlist without
-# physical-only cells and the extracted parasitics.
+# writes it back as the flow's routed result (eco_routed.odb).
 # When the ECO cannot finish clean (markers left, a net without wires, a
 # router error), the final stage takes the routed database as it was, and
 # says so; sign-off then judges the unmended layout.
-$(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco.key
-	rm -f $(call flow_dir,$(1))/eco_no_access.txt
+$(call flow_dir,$(1))/eco_routed.odb: $(call flow_dir,$(1))/eco.key
 	if [ "$(SIC_ECO)" = 0 ]; then \
 	  echo "flow: SIC_ECO=0, so the final stage of $(1) takes the routed database without the ECO"; \
 	  cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; \
 	else \
-	rm -f $(call flow_dir,$(1))/eco_clock.txt $(call flow_eco_log,$(1),5_4_eco); \
-	$(call flow_eco_clock,$(1)) && \
-	$(call flow_eco,$(1),,5_4_eco) || \
-	  { sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(call flow_eco_log,$(1),5_4_eco) | sort -u \
-	      > $(call flow_dir,$(1))/eco_no_access.txt; \
-	    test -s $(call flow_dir,$(1))/eco_no_access.txt && \
-	    $(call flow_eco,$(1),$(call flow_dir,$(1))/eco_no_access.txt,5_4_eco_retry); } || \
+	rm -f $(call flow_dir,$(1))/eco_clock.txt; \
+	{ $(call flow_eco_clock,$(1),$(call flow_dir,$(1))/prefinal.odb,$(call flow_dir,$(1))/prefinal.spef,5_4_eco_clock) && \
+	  $(call flow_eco_round,$(1),$(call flow_dir,$(1))/prefinal.odb,$(call flow_dir,$(1))/prefinal.spef,5_4_eco); } || \
 	  { echo "flow: the ECO of $(1) did not finish clean; the final stage takes the routed database"; \
 	    cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; }; \
+	fi
+	cp $(call flow_results,$(1))/5_route.odb $$@
+
+$(call flow_dir,$(1))/eco2.key: FORCE $(call flow_dir,$(1))/eco_routed.odb
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/eco.key,SIC_ECO_ROUNDS)
+
+# With SIC_ECO_ROUNDS = 2, a second round reads the first round's layout
+# with its own extracted parasitics and mends what the new wires moved;
+# it routes only the nets that it changes. When it cannot finish clean,
+# the first round's layout stands. The final stage then runs again and
+# writes the database, the GDS, the netlist without physical-only cells
+# and the extracted parasitics.
+$(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco2.key
+	cp $(call flow_dir,$(1))/eco_routed.odb $(call flow_results,$(1))/5_route.odb
+	if [ "$(SIC_ECO)" != 0 ] && [ "$$$$(sed -n 's/^SIC_ECO_ROUNDS: //p' $(call flow_dir,$(1))/eco2.key.vars)" = 2 ]; then \
+	  $(call orfs,$(1),do-finish) && \
+	  cp $(call flow_results,$(1))/6_final.odb $(call flow_dir,$(1))/eco_first.odb && \
+	  cp $(call flow_results,$(1))/6_final.spef $(call flow_dir,$(1))/eco_first.spef && \
+	  rm -f $(call flow_dir,$(1))/eco_clock.txt && \
+	  { $(call flow_eco_clock,$(1),$(call flow_dir,$(1))/eco_first.odb,$(call flow_dir,$(1))/eco_first.spef,5_5_eco2_clock) && \
+	    $(call flow_eco_round,$(1),$(call flow_dir,$(1))/eco_first.odb,$(call flow_dir,$(1))/eco_first.spef,5_5_eco2,SIC_ECO_REROUTE=changed); } || \
+	  { echo "flow: the second ECO round of $(1) did not finish clean; the first round's layout stands"; \
+	    cp $(call flow_dir,$(1))/eco_routed.odb $(call flow_results,$(1))/5_route.odb; }; \
 	fi
 	$(call orfs,$(1),do-finish do-gds)
 	cp $(call flow_results,$(1))/6_final.gds $(call flow_dir,$(1))/final.gds

@@ -46,3 +46,9 @@ export SIC_UTILISATION = 54 3
 # without access points, on nets that it had not touched (eco-b3), so the
 # bank's ECO routes every net again on the kept guides.
 export SIC_ECO_REROUTE = all
+# That full routing moved the paths that the first round had repaired:
+# eco-b4 came out at -20.6 ps at SS where the round read +10.3 ps, since a
+# slew buffer that its repair_design added (load_slew26216, 60 loads) got
+# 52.6 ps of wire to its farthest load. A second round repairs on the
+# routed and extracted wires and routes only the nets that it changes.
+export SIC_ECO_ROUNDS = 2
