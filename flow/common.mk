@@ -119,6 +119,10 @@ export SIC_ECO_REROUTE     ?= changed
 # ECO rounds: 1, or 2 for a second round on the first round's extracted
 # layout, which routes only the nets that it changes
 export SIC_ECO_ROUNDS      ?= 1
+# A last step that swaps the logic cells of paths under the margin (ps) to
+# their SLVT twins, which keeps every wire: 1 or 0
+export SIC_ECO_SWAP        ?= 0
+export SIC_ECO_SWAP_MARGIN ?= 10
 # Register clock pins: sign-off's bar at the typical corner (ps), and the
 # margin (percent) below it at which the ECO splits a leaf on the extracted
 # slow corner

@@ -236,10 +236,8 @@ $(call flow_dir,$(1))/eco2.key: FORCE $(call flow_dir,$(1))/eco_routed.odb
 # With SIC_ECO_ROUNDS = 2, a second round reads the first round's layout
 # with its own extracted parasitics and mends what the new wires moved;
 # it routes only the nets that it changes. When it cannot finish clean,
-# the first round's layout stands. The final stage then runs again and
-# writes the database, the GDS, the netlist without physical-only cells
-# and the extracted parasitics.
-$(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco2.key
+# the first round's layout stands.
+$(call flow_dir,$(1))/eco2_routed.odb: $(call flow_dir,$(1))/eco2.key
 	cp $(call flow_dir,$(1))/eco_routed.odb $(call flow_results,$(1))/5_route.odb
 	if [ "$(SIC_ECO)" != 0 ] && [ "$$$$(sed -n 's/^SIC_ECO_ROUNDS: //p' $(call flow_dir,$(1))/eco2.key.vars)" = 2 ]; then \
 	  $(call orfs,$(1),do-finish) && \
@@ -250,6 +248,29 @@ $(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco2.key
 	    $(call flow_eco_round,$(1),$(call flow_dir,$(1))/eco_first.odb,$(call flow_dir,$(1))/eco_first.spef,5_5_eco2,SIC_ECO_REROUTE=changed); } || \
 	  { echo "flow: the second ECO round of $(1) did not finish clean; the first round's layout stands"; \
 	    cp $(call flow_dir,$(1))/eco_routed.odb $(call flow_results,$(1))/5_route.odb; }; \
+	fi
+	cp $(call flow_results,$(1))/5_route.odb $$@
+
+$(call flow_dir,$(1))/eco3.key: FORCE $(call flow_dir,$(1))/eco2_routed.odb
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/eco2.key flow/scripts/eco_swap.tcl,SIC_ECO_SWAP SIC_ECO_SWAP_MARGIN)
+
+# With SIC_ECO_SWAP = 1, the logic cells of the paths still under
+# SIC_ECO_SWAP_MARGIN (ps) of setup, read as sign-off reads them on the
+# extracted layout, take their SLVT twins (eco_swap.tcl), which keep every
+# wire. When the step fails, the layout before it stands. The final stage
+# then runs again and writes the database, the GDS, the netlist without
+# physical-only cells and the extracted parasitics.
+$(call flow_dir,$(1))/final.odb: $(call flow_dir,$(1))/eco3.key
+	cp $(call flow_dir,$(1))/eco2_routed.odb $(call flow_results,$(1))/5_route.odb
+	if [ "$(SIC_ECO)" != 0 ] && [ "$$$$(sed -n 's/^SIC_ECO_SWAP: //p' $(call flow_dir,$(1))/eco3.key.vars)" = 1 ]; then \
+	  { $(call orfs,$(1),do-finish) && \
+	    cp $(call flow_results,$(1))/6_final.odb $(call flow_dir,$(1))/eco_swap_in.odb && \
+	    cp $(call flow_results,$(1))/6_final.spef $(call flow_dir,$(1))/eco_swap_in.spef && \
+	    $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/eco_swap_in.odb SIC_SPEF=$(call flow_dir,$(1))/eco_swap_in.spef \
+	      SIC_OUT=$(call flow_results,$(1))/5_route.odb CORNERS=slow RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl \
+	      RUN_LOG_NAME_STEM=5_6_eco_swap run); } || \
+	  { echo "flow: the threshold swap of $(1) did not finish; the layout before it stands"; \
+	    cp $(call flow_dir,$(1))/eco2_routed.odb $(call flow_results,$(1))/5_route.odb; }; \
 	fi
 	$(call orfs,$(1),do-finish do-gds)
 	cp $(call flow_results,$(1))/6_final.gds $(call flow_dir,$(1))/final.gds

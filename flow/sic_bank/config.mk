@@ -52,3 +52,7 @@ export SIC_ECO_REROUTE = all
 # 52.6 ps of wire to its farthest load. A second round repairs on the
 # routed and extracted wires and routes only the nets that it changes.
 export SIC_ECO_ROUNDS = 2
+# The second round (eco-b5) read +3.2 ps with the test inputs free, and
+# sign-off then read -6.8 ps on 3 reciprocal paths: the last step swaps
+# their logic cells to SLVT, which keeps every wire.
+export SIC_ECO_SWAP = 1
