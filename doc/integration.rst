@@ -205,7 +205,7 @@ Top and a        3.0%     21 mV        1.48%        1.56%
 partition
 ================ ======== ============ ============ ============ ================
 
-The figures come from the sign-off runs of top-f4, eco-b4 and eco-w1. The
+The figures come from the sign-off runs of top-f5, eco-b6 and eco-w1. The
 top's power is that of the whole block with the bench's workload, and each
 partition's that of its own run. The
 specification plans the supply as fed at points on M9 on a 40 um grid, which
@@ -243,14 +243,14 @@ flat timing of the final netlists (section 11).
 =========== ====== ================================ ================================ ============
 Clock       Corner Shortest insertion delay         Longest insertion delay          Skew
 =========== ====== ================================ ================================ ============
-``clk``     SS     405.3 ps (an SRAM of u_bank0)    610.0 ps (u_weight/u_update)     204.7 ps
-``clk``     FF     254.0 ps (an SRAM of u_weight)   407.2 ps (u_weight/u_update)     153.3 ps
-``pclk``    SS     188.2 ps                         223.5 ps                         35.4 ps
-``pclk``    FF     129.1 ps                         155.4 ps                         26.3 ps
+``clk``     SS     397.9 ps (an SRAM of u_bank0)    608.9 ps (u_weight/u_update)     211.0 ps
+``clk``     FF     253.1 ps (an SRAM of u_weight)   406.3 ps (u_weight/u_update)     153.1 ps
+``pclk``    SS     210.6 ps                         254.9 ps                         44.3 ps
+``pclk``    FF     150.3 ps                         182.6 ps                         32.3 ps
 =========== ====== ================================ ================================ ============
 
 The figures come from the flat runs of func at SS and FF on the layouts of
-eco-b4, eco-w1 and top-f4 (rising edges). The SRAM clocks run early by
+eco-b6, eco-w1 and top-f5 (rising edges). The SRAM clocks run early by
 design (specification, section 7), so the spread includes that lead; the
 registers' own skew is what sign-off holds at each level.
 
@@ -393,30 +393,30 @@ and hold at FF in ``func``.
 ================================= ====== ===== ============ ============ ============
 Ports                             Level  Dir   Budget       Setup at SS  Hold at FF
 ================================= ====== ===== ============ ============ ============
-``s_obs_*``, ``m_wgt_tready``     weight in    500 ps       160.9 ps     24.5 ps
-``s_obs_tready``, ``m_wgt_*``     weight out   500 ps       144.9 ps     52.9 ps
-``wiss_*``                        weight in    650 ps       411.2 ps     17.2 ps
-``retw_*``, ``rete_*``            weight in    550 ps       265.6 ps     60.7 ps
-``obs_head_*``, ``beat_taken``,   weight out   650 ps       319.1 ps     50.5 ps
+``s_obs_*``, ``m_wgt_tready``     weight in    500 ps       162.6 ps     28.1 ps
+``s_obs_tready``, ``m_wgt_*``     weight out   500 ps       145.2 ps     56.2 ps
+``wiss_*``                        weight in    650 ps       389.8 ps     14.3 ps
+``retw_*``, ``rete_*``            weight in    550 ps       275.4 ps     56.9 ps
+``obs_head_*``, ``beat_taken``,   weight out   650 ps       307.4 ps     63.0 ps
 ``gain_*``, ``rd_done``
-``rd_addr``                       weight in    200 ps       147.6 ps     166.5 ps
-``rd_data``                       weight out   250 ps       147.6 ps     55.3 ps
-``rst_raw_n``                     weight in    1 ns, no     144.9 ps     none
+``rd_addr``                       weight in    200 ps       98.8 ps      178.4 ps
+``rd_data``                       weight out   250 ps       98.8 ps      62.0 ps
+``rst_raw_n``                     weight in    1 ns, no     145.2 ps     none
                                                hold
-``iss_in_*``                      bank   in    650 ps       243.9 ps     33.6 ps
-``iss_out_*``                     bank   out   650 ps       428.4 ps     43.3 ps
-``ret_in_*``                      bank   in    650 ps       406.7 ps     98.3 ps
-``ret_out_*``                     bank   out   650 ps       265.6 ps     60.7 ps
-``rst_n``, ``bank_id``, ``far``   both   in    650 ps       308.0 ps     69.7 ps
-``scan_in``, ``scan_out``         both   both  500 ps       122.5 ps     37.4 ps
+``iss_in_*``                      bank   in    650 ps       243.6 ps     19.6 ps
+``iss_out_*``                     bank   out   650 ps       426.0 ps     42.6 ps
+``ret_in_*``                      bank   in    650 ps       404.7 ps     96.4 ps
+``ret_out_*``                     bank   out   650 ps       275.4 ps     56.9 ps
+``rst_n``, ``bank_id``, ``far``   both   in    650 ps       321.2 ps     43.7 ps
+``scan_in``, ``scan_out``         both   both  500 ps       88.9 ps      38.0 ps
 ================================= ====== ===== ============ ============ ============
 
 The slacks are the worst of the paths through each group's partition
-pins in the flat runs of ``func`` on the layouts of eco-b4, eco-w1 and
-top-f4 (``make flat-timing`` writes them beside each run's report, as
+pins in the flat runs of ``func`` on the layouts of eco-b6, eco-w1 and
+top-f5 (``make flat-timing`` writes them beside each run's report, as
 ``RUN.rpt.ports``). Every group meets its paths with room at both corners;
 the worst paths of the whole block, which section 11 gives, lie inside the
-banks. The scan group has timed paths in ``func`` as well; which arcs they run
+partitions. The scan group has timed paths in ``func`` as well; which arcs they run
 through was not read. Hold is split at the bank's bus ports: their outputs keep
 their data 40 ps past the mean clock and their inputs count on it. The return buses
 take 550 ps, since they come from the near banks' return registers across
@@ -437,17 +437,21 @@ and hold at FF. The table below gives the results.
 ========= ====== ====== ============ ============ =====================
 Mode      Corner Check  Worst slack  Total slack  Endpoints below zero
 ========= ====== ====== ============ ============ =====================
-``func``  SS     setup  -20.6 ps     -149.8 ps    20
+``func``  SS     setup  +12.7 ps     0            0
 ``func``  FF     hold   +7.0 ps      0            0
-``shift`` SS     setup  +144.9 ps    0            0
-``shift`` FF     hold   +11.4 ps     0            0
+``shift`` SS     setup  +145.2 ps    0            0
+``shift`` FF     hold   +10.3 ps     0            0
 ========= ====== ====== ============ ============ =====================
 
-The runs are those of ``make flat-timing`` on the layouts of eco-b4 (bank),
-eco-w1 (weight engine) and top-f4. Every setup miss lies inside a bank, on
-the reciprocal unit's registers that miss at the bank's own sign-off as well
-(worst ``u_bankN/u_engine/u_scalar/u_recip/normal_q[19]``, -20.6 ps in each
-bank), so no path across a partition boundary misses. Every net that a pin
+The runs are those of ``make flat-timing`` on the layouts of eco-b6 (bank),
+eco-w1 (weight engine) and top-f5, on commit 93807a4. The worst setup path
+lies inside the weight engine (``u_weight/u_error/operand_regressor_sum_q[15]``,
++12.7 ps, as at the engine's own sign-off), then inside the banks
+(``u_bankN/ret_out_data[123]``, +16.0 to +16.3 ps); the worst hold path ends at
+an address pin of a weight SRAM (``u_weight/g_weight_sram[0]``, +7.0 ps). The
+worst paths through partition pins are those of the table in section 10,
+the closest the scan ports at +88.9 ps of setup and the weight engine's
+``wiss`` inputs at +14.3 ps of hold. Every net that a pin
 loads carries extracted parasitics in these runs. The SRAMs are timed by
 their typical-only views with a 10% derate, so every figure of this section
 is an estimate.
@@ -479,27 +483,20 @@ What is not signed off
 ======================
 
 The block is signed off only where one whole ``signoff run`` of each level
-gives SIGNOFF PASS and the project's own checks pass. No release run has been
-made. The table below gives the verdict of each level in the sign-off runs
-of eco-w1, eco-b4 and top-f4, whose misses the pending list of the
-repository gives with their figures.
+gives SIGNOFF PASS and the project's own checks pass. The table below gives
+the verdict of each level in the sign-off runs of eco-b6 (on commit
+daaa69c), eco-w1 (on daaa69c) and top-f5 (on 93807a4), and of the release
+runs on commit 93807a4.
 
-================ ============ =====================================================
-Level            Verdict      Items left open
-================ ============ =====================================================
-``sic_top``      FAIL         DRC and LVS: the top's GDS of top-f4 holds the bank
-                              of route-r7, not the final bank (the stream is made
-                              again from the partitions' GDS; LVS alone passes on
-                              it, DRC has not run on it); levels, open while the
-                              bank is open
-``sic_bank``     OPEN         setup: -20.6 ps at SS on 5 endpoints of the
-                              reciprocal unit
-``sic_weight``   PASS         none
-Own checks       fail         flat timing fails func setup on the banks' path
-                              (section 11), and the clock-tree part of the
-                              targets with it; the scan flush and the
-                              four-state check pass
-================ ============ =====================================================
+================ ============ ============ ========================================
+Level            Sign-off     Release run  Items left open
+================ ============ ============ ========================================
+``sic_top``      PASS         running      none
+``sic_bank``     PASS         PASS         none
+``sic_weight``   PASS         PASS         none
+Own checks       pass                      flat timing, scan flush, four-state
+                                           check and targets pass
+================ ============ ============ ========================================
 
 Some parts of the block are not judged by any check, whatever the verdict.
 The table below lists them.

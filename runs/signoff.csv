@@ -33,19 +33,19 @@ sic_top,bench_round_trip_cycles,52
 sic_top,bench_round_trip_spread_cycles,0
 sic_top,bench_symbol_cycles,33092
 sic_top,bench_update_interval_cycles,86
-sic_top,cell_area_um2,1923.28
+sic_top,cell_area_um2,1904.44
 sic_top,core_area_um2,158033
 sic_top,die_area_um2,159262
 sic_top,excepted_endpoints,324
 sic_top,exceptions,10
-sic_top,hold_slack_ns,0.007679
+sic_top,hold_slack_ns,0.014251
 sic_top,max_delays_ns,1
 sic_top,period_ns,1
-sic_top,power_mw,164.629
-sic_top,setup_slack_ns,0.058677
+sic_top,power_mw,164.574
+sic_top,setup_slack_ns,0.056735
 sic_top,synth_cells,7538
 sic_top,timed_endpoints,13200
-sic_top,wire_length_um,222217
+sic_top,wire_length_um,220368
 sic_weight,bench_ascending_symbol_cycles,5450
 sic_weight,bench_ascending_update_interval_cycles,236
 sic_weight,bench_isolated_offset_cycles,76
