@@ -483,7 +483,9 @@ What is not signed off
 ======================
 
 The block is signed off only where one whole ``signoff run`` of each level
-gives SIGNOFF PASS and the project's own checks pass. The table below gives
+gives SIGNOFF PASS and the project's own checks pass. Release 1.0 is the
+design of commit 93807a4, and every figure of this datasheet comes from its
+layouts. The table below gives
 the verdict of each level in the sign-off runs of eco-b6 (on commit
 daaa69c), eco-w1 (on daaa69c) and top-f5 (on 93807a4), and of the release
 runs on commit 93807a4.
@@ -491,7 +493,7 @@ runs on commit 93807a4.
 ================ ============ ============ ========================================
 Level            Sign-off     Release run  Items left open
 ================ ============ ============ ========================================
-``sic_top``      PASS         running      none
+``sic_top``      PASS         PASS         none
 ``sic_bank``     PASS         PASS         none
 ``sic_weight``   PASS         PASS         none
 Own checks       pass                      flat timing, scan flush, four-state

@@ -13,9 +13,12 @@ identical matrix-bank partitions (`sic_bank`) and one weight-engine partition
 Every level gives **SIGNOFF PASS**: the bank (eco-b6, 29 checks), the
 weight engine (eco-w1, 29 checks) and the top (top-f5, 30 checks), and
 flat timing, the scan flush, the four-state check and `make targets` pass
-on the three final layouts. `signoff run --release` gives SIGNOFF PASS at
-the bank and the weight engine on commit 93807a4; the top's release run
-on that commit had not ended when this was written (see Status). `make
+on the three final layouts. **Release 1.0** is the design of commit
+93807a4: on it `signoff run --release` gives SIGNOFF PASS at the bank, the
+weight engine and the top. Its hand-off views are built by `make handoff`
+(GDS, gate-level netlist, SPEF at SS, TT and FF, abstract LEF, Liberty
+models at SS, TT and FF, SDC of each mode and the partitions' port
+budgets); the abstracts and models are committed under `views/`. `make
 signoff` has not run whole from a clean checkout on one commit: the
 layouts were made by make in a build folder that kept earlier stages by
 their content keys, and each level's sign-off ran on its own (see Status
@@ -91,6 +94,8 @@ Closed:
   FF, scan flush of all seven chains and the four-state check pass on the
   final netlists, and `make targets` passes every part, the clock-tree part
   included.
+- Release 1.0 on commit 93807a4: `signoff run --release` gives SIGNOFF
+  PASS at `sic_bank` (30 checks), `sic_weight` (30) and `sic_top` (31).
 - Hand-off views of every level (`make handoff`): GDS, netlist, SPEF per
   corner, abstract LEF, Liberty models at SS, TT and FF, SDC per mode and
   port budgets, each read back in a fresh tool session. The abstracts and
@@ -99,9 +104,6 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure, or below):
 
-- Release 1.0 is not declared yet: `signoff run --release` passes at the
-  bank and the weight engine on commit 93807a4, and the top's release run
-  on that commit had not ended when this was written.
 - `make signoff` has not run whole, from a clean checkout and an empty
   build folder, on one commit. The three layouts were made by make in one
   build folder whose earlier stages were kept by their content keys (the
