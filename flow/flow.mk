@@ -5,7 +5,11 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_BUILD  ?= $(BUILD)/flow
-FLOW_CORES  ?= 4
+# Threads of each flow step. A step repeats its result at a fixed thread
+# count; that it repeats at another count has not been tried. The layouts
+# of release 1.0 were made at seven, so seven is pinned here; with make -j3
+# two partitions run side by side on 14 of the build machine's 15 cores.
+FLOW_CORES  ?= 7
 FLOW_RTL    ?= rtl
 FLOW_LEVELS  = sic_bank sic_weight sic_top
 FLOW_BLOCKS  = sic_bank sic_weight

@@ -134,7 +134,7 @@ Open (each listed in `signoff/pending` with its figure, or below):
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make place-sic_bank` (`sic_weight`, `sic_top`) | synthesis, floorplan and placement of one level, with the placement check |
 | `make finish-sic_bank` (`sic_weight`, `sic_top`) | the same through clock tree, routing, fill and GDS |
-| `make signoff` | every level to GDS and through `signoff run`, then flat timing, scan flush, four-state check, bench and `make targets`; fails unless every level says SIGNOFF PASS and every own check passes |
+| `make -j3 signoff` | every level to GDS (each flow step on seven threads, `FLOW_CORES`) and through `signoff run`, then flat timing, scan flush, four-state check, bench and `make targets`; fails unless every level says SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views of every level from its final layout, each read back in a fresh tool session (`make handoff-demo` shows the read-back failing on a damaged model) |
 | `make views` | copies the abstracts and timing models that `make handoff` wrote into `views/`, which sign-off's rebuilt check compares |
 | `make ci` | what CI runs (`.ci/run` calls it) |
