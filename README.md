@@ -105,7 +105,15 @@ Closed:
 Open (each listed in `signoff/pending` with its figure, or below):
 
 - `make signoff` has not run whole, from a clean checkout and an empty
-  build folder, on one commit. The three layouts were made by make in one
+  build folder, on one commit. Such a run (clean-1, `make -j3 signoff` on
+  commit ccacacf, the design and scripts of release 1.0) was started at
+  11:16 on an empty build folder; by 17:05 it had remade every stage of the
+  weight engine and the bank's stages through its first ECO round equal to
+  the release layouts (netlists byte for byte, parasitics line for line but
+  the date line), and the weight engine's sign-off in it gave SIGNOFF PASS
+  with the release figures; the bank's second round, swap and final stage,
+  the top and the project's checks had not run yet (`runs/runs.rst`,
+  "Chain from a clean checkout"). The three layouts were made by make in one
   build folder whose earlier stages were kept by their content keys (the
   bank from route-r7's routed database, the weight engine from route-r6's),
   and each level's `signoff run` and the project's own checks ran on their
