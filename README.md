@@ -106,8 +106,8 @@ Open (each listed in `signoff/pending` with its figure, or below):
 
 - `make signoff` has not run whole, from a clean checkout and an empty
   build folder, on one commit. Such a run (clean-1, `make -j3 signoff` on
-  commit ccacacf, the design and scripts of release 1.0) was started at
-  11:16 on an empty build folder; by 17:05 it had remade every stage of the
+  commit ccacacf, the design and scripts of release 1.0) was started on
+  2026-12-26 at 11:16 on an empty build folder; by 17:05 it had remade every stage of the
   weight engine and the bank's stages through its first ECO round equal to
   the release layouts (netlists byte for byte, parasitics line for line but
   the date line), and the weight engine's sign-off in it gave SIGNOFF PASS
