@@ -107,7 +107,7 @@ Open (each listed in `signoff/pending` with its figure, or below):
 - `make signoff` has not run whole, from a clean checkout and an empty
   build folder, on one commit. Such a run (clean-1, `make -j3 signoff` on
   commit ccacacf, the design and scripts of release 1.0) was started on
-  2026-12-26 at 11:16 on an empty build folder; by 18:45 it had remade both partitions
+  2026-12-26 at 11:16 on an empty build folder; by 18:38 it had remade both partitions
   equal to the release layouts (final netlists byte for byte, parasitics
   line for line but the date line), their sign-off runs in it gave SIGNOFF
   PASS with the release figures, and the top had been routed and was in
