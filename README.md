@@ -107,12 +107,11 @@ Open (each listed in `signoff/pending` with its figure, or below):
 - `make signoff` has not run whole, from a clean checkout and an empty
   build folder, on one commit. Such a run (clean-1, `make -j3 signoff` on
   commit ccacacf, the design and scripts of release 1.0) was started on
-  2026-12-26 at 11:16 on an empty build folder; by 18:38 it had remade both partitions
+  2026-12-26 at 11:16 on an empty build folder; by 18:53 it had remade all three levels
   equal to the release layouts (final netlists byte for byte, parasitics
-  line for line but the date line), their sign-off runs in it gave SIGNOFF
-  PASS with the release figures, and the top had been routed and was in
-  its ECO; the top's final stage and sign-off and the project's checks had
-  not run yet (`runs/runs.rst`,
+  line for line but the date line), and the partitions' sign-off runs in it
+  gave SIGNOFF PASS with the release figures; the top's sign-off and the
+  project's checks had not finished (`runs/runs.rst`,
   "Chain from a clean checkout"). The three layouts were made by make in one
   build folder whose earlier stages were kept by their content keys (the
   bank from route-r7's routed database, the weight engine from route-r6's),
