@@ -443,8 +443,10 @@ Mode      Corner Check  Worst slack  Total slack  Endpoints below zero
 ``shift`` FF     hold   +10.3 ps     0            0
 ========= ====== ====== ============ ============ =====================
 
-The runs are those of ``make flat-timing`` on the layouts of eco-b6 (bank),
-eco-w1 (weight engine) and top-f5, on commit 93807a4. The worst setup path
+The runs are those of ``make flat-timing`` inside ``make signoff`` on
+commit ccacacf (run clean-1), on the layouts of eco-b6 (bank), eco-w1
+(weight engine) and top-f5, which that run made again from an empty build
+folder; the reports equal those of the same runs on commit 93807a4. The worst setup path
 lies inside the weight engine (``u_weight/u_error/operand_regressor_sum_q[15]``,
 +12.7 ps, as at the engine's own sign-off), then inside the banks
 (``u_bankN/ret_out_data[123]``, +16.0 to +16.3 ps); the worst hold path ends at
@@ -484,11 +486,12 @@ What is not signed off
 
 The block is signed off only where one whole ``signoff run`` of each level
 gives SIGNOFF PASS and the project's own checks pass. Release 1.0 is the
-design of commit 93807a4, and every figure of this datasheet comes from its
-layouts. The table below gives
-the verdict of each level in the sign-off runs of eco-b6 (on commit
-daaa69c), eco-w1 (on daaa69c) and top-f5 (on 93807a4), and of the release
-runs on commit 93807a4.
+design of commit ccacacf, and every figure of this datasheet comes from its
+layouts, eco-b6, eco-w1 and top-f5, which ``make signoff`` on that commit
+made from an empty build folder (run clean-1) equal to the layouts closed
+step by step before it (final netlists byte for byte, parasitics line for
+line but the date line). The table below gives the verdict of each level
+in clean-1's sign-off runs and in the release runs on commit ccacacf.
 
 ================ ============ ============ ========================================
 Level            Sign-off     Release run  Items left open

@@ -114,10 +114,14 @@ on top-f1 (setup -23.3 ps from ``s_obs_tvalid`` into ``u_weight``) and flat
 timing (-61.8 ps at SS). Offset A at the ports grows from 4 to 5 cycles, and
 the round trip stays 52 cycles for every bank.
 
-Release 1.0 is the design of commit 93807a4. On that commit ``signoff run
---release`` gives SIGNOFF PASS at ``sic_bank``, ``sic_weight`` and
-``sic_top``, and flat timing over the three final layouts, the scan flush,
-the four-state check and ``make targets`` pass. ``make handoff`` builds its
+Release 1.0 is the design of commit ccacacf. On that commit ``make
+signoff``, from a clean checkout and an empty build folder, made the three
+levels and gave SIGNOFF PASS at each, with flat timing over the three final
+layouts, the scan flush, the four-state check and ``make targets`` passing,
+and ``signoff run --release`` gives SIGNOFF PASS at ``sic_bank``,
+``sic_weight`` and ``sic_top``. Its design and scripts are those of commit
+93807a4, whose release runs gave the same verdicts; the two differ in the
+flow's default thread count. ``make handoff`` builds its
 hand-off views from each level's final layout: the GDS, the gate-level
 netlist, the SPEF at SS, TT and FF, the abstract LEF, the Liberty models at
 SS, TT and FF, the SDC of each mode and each partition's port budgets; the

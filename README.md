@@ -10,19 +10,19 @@ identical matrix-bank partitions (`sic_bank`) and one weight-engine partition
 
 ![Top level after routing (top-f5): four banks and the weight engine in one row](doc/images/sic_top_final.png)
 
-Every level gives **SIGNOFF PASS**: the bank (eco-b6, 29 checks), the
-weight engine (eco-w1, 29 checks) and the top (top-f5, 30 checks), and
-flat timing, the scan flush, the four-state check and `make targets` pass
-on the three final layouts. **Release 1.0** is the design of commit
-93807a4: on it `signoff run --release` gives SIGNOFF PASS at the bank, the
-weight engine and the top. Its hand-off views are built by `make handoff`
-(GDS, gate-level netlist, SPEF at SS, TT and FF, abstract LEF, Liberty
-models at SS, TT and FF, SDC of each mode and the partitions' port
-budgets); the abstracts and models are committed under `views/`. `make
-signoff` has not run whole from a clean checkout on one commit: the
-layouts were made by make in a build folder that kept earlier stages by
-their content keys, and each level's sign-off ran on its own (see Status
-and `runs/runs.rst`).
+Every level gives **SIGNOFF PASS**. On commit ccacacf, `make -j3 signoff`
+in a clean checkout with an empty build folder (run clean-1) made all three
+levels from their sources to GDS, signed each off with SIGNOFF PASS (the
+bank's layout eco-b6, the weight engine's eco-w1, the top's top-f5), and
+passed flat timing, the scan flush, the four-state check, the bench and
+`make targets`. It took two make calls on the same build folder, since the
+chain (about 9 hours 15 minutes) is longer than one working window.
+**Release 1.0** is the design of commit ccacacf: on it `signoff run
+--release` gives SIGNOFF PASS at the bank (30 checks), the weight engine (30)
+and the top (31). Its hand-off views are built by `make handoff` (GDS,
+gate-level netlist, SPEF at SS, TT and FF, abstract LEF, Liberty models at
+SS, TT and FF, SDC of each mode and the partitions' port budgets); the
+abstracts and models are committed under `views/`.
 
 The `signoff` command installed on the build machine is the project's
 sign-off and a tool that the project needs; only SIGNOFF PASS counts as
@@ -30,31 +30,32 @@ signed off.
 
 ## Targets and results
 
-Bench figures come from `signoff run` on the RTL of commit fcd0295. Layout
-figures come from the sign-off runs of eco-b6 (bank, on commit daaa69c),
-eco-w1 (weight engine: its layout made again by make on commit 86f89d6,
-with a netlist and parasitics equal to eco-w1's, and signed off on daaa69c)
-and top-f5 (top, on commit 93807a4), recorded in `runs/signoff.csv`; flat
-timing, the scan flush, the four-state check and `make targets` ran on the
-same three final layouts on commit 93807a4. How the layouts were made is in
-`runs/runs.rst` ("Second ECO round and threshold swap on the bank").
+Every figure below but the placed WNS (from the placement runs named) and
+the synthesized cell counts comes from run clean-1, `make -j3 signoff
+SIGNOFF_FLAGS=--record` on commit ccacacf from an empty build folder (its
+sign-off runs of the three levels with the bench inside them, flat timing
+and `make targets`), and equals that of the release runs on the same commit;
+the recorded figures are in `runs/signoff.csv`. Section "Chain from a clean
+checkout (clean-1)" of `runs/runs.rst` gives the run and each level's setup
+and hold per mode and corner; how the layouts came to be is in the sections
+before it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, func | WNS >= 0 | bank +11.3 ps; weight engine +12.7 ps; top +56.7 ps (output `s_obs_tready`; +110.8 ps from the ports into the skid buffer) | eco-b6, eco-w1, top-f5 sign-off |
-| Setup at SS, shift | WNS >= 0 | bank +9,011 ps; weight engine +615 ps; top +130.4 ps | same |
+| Setup at SS, shift | WNS >= 0 | bank +9,011 ps; weight engine +241.2 ps (output `m_wgt_tvalid` from `rst_raw_n`; +614.8 ps register to register); top +130.4 ps | same |
 | Hold | WNS >= 0 at every corner | bank +7.1 ps at FF (return output; +10.0 ps register to register); weight engine +1.5 ps at FF; top +14.3 ps at FF (`s_obs_tdata[7]` into the weight engine; +21.6 ps at TT, +24.8 ps at SS) | same |
-| Flat timing over the hierarchy | passes | passes: func setup +12.7 ps at SS, func hold +7.0 ps at FF, shift setup +145.2 ps, shift hold +10.3 ps; every loaded driver annotated | `make flat-timing` on the three finals |
+| Flat timing over the hierarchy | passes | passes: func setup +12.7 ps at SS, func hold +7.0 ps at FF, shift setup +145.2 ps, shift hold +10.3 ps; every loaded driver annotated | `make flat-timing` in clean-1 |
 | Placed WNS at SS, func | at least -50 ps | bank -4.9 ps, weight engine -2.3 ps | place-r15, place-r14 |
 | Update interval per bank | at most 90 cycles | 86 | bench workload |
 | One symbol of 1536 updates | at most 35,700 cycles | 33,092 | bench workload |
 | Round trip, longest | at most 56 cycles | 52 | bench workload (monitor over APB) |
 | Round trip spread over banks | 0 | 0 (52 cycles at each bank) | bench workload |
-| SLVT share | at most 25% at each level | bank 11.8%, weight engine 8.0%, top 0.3% of the final layouts' logic cells | `make targets` on the three finals |
+| SLVT share | at most 25% at each level | bank 11.8%, weight engine 8.0%, top 0.3% of the final layouts' logic cells | `make targets` in clean-1 |
 | Outline | at most the area at RTL freeze | bank 26,868 um^2 (26,870), weight engine 21,521 um^2 (21,530), top 159,262 um^2 (159,270) | sign-off |
 | Static IR drop | at most 3% per rail (partition share 1%) | bank 0.20% (VDD) and 0.19% (VSS); weight engine 0.28% and 0.26%; top 1.20% on VDD and 1.30% on VSS (share 2.0%) | sign-off |
 | Power | no target; reported | bank 31.5 mW, weight engine 34.6 mW at TT with the bench's activity; top 164.6 mW in all | sign-off |
-| Port-register skew | at most 50 ps | bank 12.0 ps; weight engine 41.5 ps at FF; top 41.2 ps at FF | sign-off |
+| Port-register skew | at most 50 ps | bank 14.0 ps at SS; weight engine 41.5 ps at FF; top 41.2 ps at FF (worst corner of each) | sign-off |
 | Clock-pin slew at TT | at most 60 ps | bank 28.4 ps; weight engine 35.8 ps; top 48.8 ps | sign-off |
 | Signal slew | at most 320 ps | no pin over: bank worst 228.6 ps, weight engine 252.7 ps; top worst 236.4 ps | sign-off |
 | DRC, LVS, routing | no marker | pass at every level | sign-off |
@@ -94,8 +95,16 @@ Closed:
   FF, scan flush of all seven chains and the four-state check pass on the
   final netlists, and `make targets` passes every part, the clock-tree part
   included.
-- Release 1.0 on commit 93807a4: `signoff run --release` gives SIGNOFF
+- `make -j3 signoff` from a clean checkout and an empty build folder on
+  commit ccacacf (clean-1): every level SIGNOFF PASS and every own check
+  passes, with the figures of the table above; the final netlists are
+  equal byte for byte to those of the layouts that were closed step by
+  step, and the parasitics line for line but the date line.
+- Release 1.0 on commit ccacacf: `signoff run --release` gives SIGNOFF
   PASS at `sic_bank` (30 checks), `sic_weight` (30) and `sic_top` (31).
+  Its design and scripts are those of 93807a4, whose release runs gave the
+  same verdicts; the two commits differ in the flow's default thread count
+  and in documents. The tag `v1.0` names ccacacf.
 - Hand-off views of every level (`make handoff`): GDS, netlist, SPEF per
   corner, abstract LEF, Liberty models at SS, TT and FF, SDC per mode and
   port budgets, each read back in a fresh tool session. The abstracts and
@@ -104,23 +113,14 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure, or below):
 
-- `make signoff` has not run whole, from a clean checkout and an empty
-  build folder, on one commit. Such a run (clean-1, `make -j3 signoff` on
-  commit ccacacf, the design and scripts of release 1.0) was started on
-  2026-12-26 at 11:16 on an empty build folder; by 18:53 it had remade all three levels
-  equal to the release layouts (final netlists byte for byte, parasitics
-  line for line but the date line), and the partitions' sign-off runs in it
-  gave SIGNOFF PASS with the release figures; the top's sign-off and the
-  project's checks had not finished (`runs/runs.rst`,
-  "Chain from a clean checkout"). The three layouts were made by make in one
-  build folder whose earlier stages were kept by their content keys (the
-  bank from route-r7's routed database, the weight engine from route-r6's),
-  and each level's `signoff run` and the project's own checks ran on their
-  own, on the commits named above. Two of the bank's ECO stage outputs were
-  copied into place from the runs that made them when the stage was split
-  (`runs/runs.rst`, "Not run"). From an empty build folder the chain
-  takes about 8 hours on this machine (section "Using the repository"),
-  most of it on the bank's path.
+- `make signoff` has not run in one call: clean-1 took two calls on
+  ccacacf, the first from the empty build folder (11:16:52 to after 18:53,
+  stopped by the end of the working window after writing the top's final
+  layout), the second from a new clean clone on the build folder that the
+  first had filled (19:22:23 to 22:31:09), in which the stage keys kept
+  every layout and the sign-off runs and project checks ran. One call
+  would take about 9 hours 15 minutes on this machine, an estimate from
+  these two (`runs/runs.rst`, "Chain from a clean checkout").
 - Some SRAM clocks stop short of the 50 ps early clock at the tree stage:
   the weight engine's SRAM 2 (39.2 ps) and queue SRAM (40.4 ps read,
   45.5 ps write) and the bank's quarter 0 (45.5 ps).
@@ -164,8 +164,14 @@ first round routes every net again, `SIC_ECO_REROUTE = all`, 74.7 minutes
 and 26.2 GB in detailed routing; its second round took two attempts, the
 second 44.7 minutes and 27.1 GB; the swap step about 10 minutes), and
 about 25 minutes to the top. The ECOs of different levels wait for each
-other under the routing lock. From an empty build folder `make signoff`
-therefore takes about 8 hours on this machine. Two make commands in one
+other under the routing lock. In clean-1 (`make -j3 signoff` on commit
+ccacacf from an empty build folder) the top's final layout was written
+7 hours 30 minutes after the start; the partitions' sign-off runs went on
+beside the top's layout, and the top's sign-off (about 95 minutes, nearly
+all of it DRC) and the project's checks come after it, so one call takes
+about 9 hours 15 minutes on this machine, longer than one 8-hour working
+window: a call that is stopped is started again on the same build folder,
+and the stage keys keep what has finished. Two make commands in one
 build folder must not touch the same level: they compute its stage keys
 at once.
 
