@@ -466,7 +466,9 @@ engine. The specification (section 4.1) fixes it at 52 cycles for every bank,
 against a limit of 56 cycles and a spread of 0. The table below gives the
 latency that the round-trip monitors (``RT_BANKb``) read at the end of the
 sustained workload of the top-level testbench, run on the RTL of commit
-027d53e.
+027d53e. The RTL of the release commit ccacacf is the same, and the bench
+inside the top's sign-off in run clean-1 on that commit read 52 cycles at
+each bank again, with a spread of 0.
 
 ========= ============ ================ ================ ============
 Bank      Design       Shortest         Longest          Limit
