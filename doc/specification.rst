@@ -1126,6 +1126,187 @@ Signal layers                      M1 to M7     M1 to M6     M1 to M6
 
 The SLVT share is counted at each level on its placed database.
 
+Area and power recovery
+=======================
+
+This chapter is the plan for release 1.1: the same block at the same
+function, clocks, latency and interfaces, with fewer cells, less area and
+less power. Release 1.0 stays buildable from its tag.
+
+Cause
+-----
+
+The cell table of section "Design" gives the cause. The logic between the
+multipliers' operand and product registers is 29,756 of the bank's 61,997
+synthesized cells and 15,832 of the weight engine's 36,665. Synthesis maps
+every product to radix-4 Booth form, and ABC then maps the partial products,
+the carry-save trees and the final adders as plain logic for speed, at 6.6
+to 7.0 cells for each partial-product bit. The kit has a full adder cell
+(``FAx1``, 0.204 um^2), which a 3:2 compressor needs once; as plain logic
+for speed, the same compressor took two to three XOR and majority cells and
+their buffers.
+
+Multiplier mapping
+------------------
+
+The RTL stays as it is. Synthesis changes in three steps, all in the flow's
+synthesis scripts:
+
+1. Before Booth mapping, each product whose output feeds only registers
+   moves into a module of its own, ``sic_multipliers_N``, one for each unit.
+   Registers and operand selection stay where they are, so the registers
+   keep their names. A product that feeds more arithmetic in the same cycle
+   stays with it, so that ABC can still merge the two: the only one is the
+   reciprocal's Newton step, whose product is subtracted before its
+   register (place-r17 read -90.2 ps there with the product moved).
+2. After Booth mapping, the full adders of the moved products' carry-save
+   trees become ``FAx1`` cells, which ABC then keeps. The cell gives both
+   outputs inverted, and inverting all three inputs of a full adder inverts
+   both its outputs. The tree's levels therefore alternate between a kind
+   that takes its inputs as they are and a kind that takes them inverted,
+   and the inverter pairs on an edge between the two kinds cancel. Only an
+   edge that skips a level keeps an inverter. A bit with a constant input
+   stays plain logic.
+3. ABC maps the multiplier modules with the flow's second script, whose
+   ``map`` command maps for delay with area recovery; every other module
+   keeps the flow's default script, as in release 1.0. ABC sees the
+   ``FAx1`` cells as boundaries, so it maps the partial products and the
+   final adders as separate short paths. With the default script the final
+   adders came out as ripple chains of majority gates (587 ps on the worst
+   path of one multiply-accumulate unit); with the second script they are
+   log-depth (about 240 ps).
+
+Yosys's Booth mapping recodes the wider operand. Where the other operand is
+much narrower (the weight engine's update products of 24 or 25 by 8 or 9
+bits, and the banks' 9 by 16 bit products), recoding the narrow one would
+halve the rows and shorten the tree by two levels. That step is not taken
+yet, since no proof that a recoding of the project's own equals the product
+finished within 15 minutes (runs record, section "Multiplier mapping").
+
+The pipeline stays as in release 1.0. No stage moves.
+
+One unit first
+--------------
+
+A multiply-accumulate unit of the bank (``sic_bank_cmac``, with its eight
+multiplies of 16 x 16 and 9 x 16 bits) was synthesized alone with the
+level's settings, then buffered without wires by the resizer and timed at
+SS against a 1,000 ps clock with no uncertainty. The runs record gives the
+runs (section "Multiplier mapping").
+
+====================================== =========== ========= ================
+Mapping                                Cells       Area      Worst setup at
+                                                   (um^2)    SS, no wires
+====================================== =========== ========= ================
+Release 1.0                            18,023      2,079.7   -41.7 ps
+Full adder cells, one ABC call         14,172      1,721.5   -377.7 ps
+Own module, default script             16,714      1,972.4   -224.0 ps
+Own module, second script (adopted)    14,734      1,811.2   -24.9 ps
+====================================== =========== ========= ================
+
+Expected cells and area
+-----------------------
+
+The table below gives each unit's synthesized cells and standard-cell area in
+release 1.0 and with the adopted mapping (run synth-m2). A unit's count
+includes its multiplier module.
+
+=============================== ================ ================ =============== ===============
+Unit                            Cells, 1.0       Cells, 1.1       Area, 1.0       Area, 1.1
+                                                                  (um^2)          (um^2)
+=============================== ================ ================ =============== ===============
+Bank ports and straps           3,106            3,103            469.8           470.7
+Engine sequencer and P          8,036            7,996            1,031.9         1,019.4
+Multiply-accumulate unit 0      17,718           14,668           2,044.9         1,806.7
+Multiply-accumulate unit 1      18,307           14,865           2,129.8         1,833.7
+Scalar chain, own               9,540            8,644            1,136.1         1,077.2
+Reciprocal                      5,290            4,711            586.4           548.1
+Clock gates and SRAM wrappers   in the units     63               in the units    16.5
+Bank, total                     61,997           54,050           7,398.9         6,772.3
+Weight engine, own              3,974            4,010            465.4           473.4
+Observation buffer              1,056            830              162.5           131.2
+Error pass                      8,179            7,269            1,001.9         930.9
+Update pass                     18,121           15,568           2,111.0         2,013.4
+Error ring and output queue     1,881            1,858            248.1           247.4
+Readout snapshot                3,454            3,451            515.0           509.6
+Clock gates and SRAM wrappers   in the units     26               in the units    5.6
+Weight engine, total            36,665           33,012           4,504.0         4,311.5
+=============================== ================ ================ =============== ===============
+
+The moved products' logic is 17,782 cells in the bank and 11,503 in the
+weight engine, against 29,756 and 15,832 for all products in release 1.0.
+The bank ends 12.8% and the weight engine 10.0% below release 1.0 in cells,
+and 8.5% and 4.3% in area. Areas are the Liberty areas of the standard cells
+and leave out the macros. Cells fall more than area, since one full adder
+cell replaces two or three smaller ones. Both levels stay above the aims of
+release 1.1 (at most 44,000 and 28,000 cells). The steps still open for the
+aims are, in order of expected gain: ABC's own buffering (3,323 buffers in
+the bank's netlist and 1,959 in the weight engine's, which the flow's
+repair would place anyway), the operand selection of the multiply-
+accumulate units, which the mapping does not touch, and the inverters on
+tree edges that skip a level (636 bit edges in the bank and 438 in the
+weight engine keep one).
+
+Outlines
+--------
+
+Each partition keeps its utilisation target (bank 54%, weight engine 52%) on
+the placed standard-cell area of the new netlist. The SRAM columns, the
+bank's 26 um bus band and the weight engine's 31 um strip keep their sizes,
+so a partition keeps its height and its width follows the area. The top
+keeps its strip of about 6:1, its channels of at most 12 um, its pin edges
+and the middle thirds of its edges; its width is the sum of the new
+partition widths, channels and margins as in section "Die and row". The new
+outlines are set from the first placement of the new netlists, which is run
+on the release 1.0 outlines so that its slack compares with place-r15 and
+place-r14. Each new outline is then placed and globally routed before any
+detailed routing. The locked die-area goals are maxima, which smaller
+outlines meet; the top's new width is a change of the integration
+datasheet.
+
+Top hold buffers
+----------------
+
+Top-f5 carries 5,648 hold buffers in 15,697 placed cells. The tree stage's
+repair inserted 5,510 of them at a hold margin of 25 ps (3,211 at 15 ps in
+top-f2). The worst few hundred repairs are read on the successor of top-f5,
+and the cause is fixed at the tree or in the budgets, not with more
+buffers.
+
+ECO routing
+-----------
+
+The incremental detailed routing of the ECO stage stops on pins without
+access points (DRT-1231) on nets that the ECO did not touch, so the weight
+engine's ECO needs a second attempt and the bank's routes every net again.
+The weight engine's release 1.0 layout is made again to read why those pins
+lose their access points, and the fix goes where the cause is.
+
+Checks of the new netlists
+--------------------------
+
+``make check-multipliers`` proves each synthesized multiplier module equal to
+the same module as booth.tcl left it before the full adders were mapped,
+with ABC's combinational prover on a miter of the two and the cells' Liberty
+functions. The module has no register, so the proof is complete for it. The
+bench runs on the synthesized netlists (sign-off's gate-level simulation)
+before a placement is judged. Scan insertion is unchanged: flops are swapped
+at the floorplan and chains stitched at placement, after synthesis, and the
+multiplier modules hold no flop. Scan flush, shift hold at FF, flat timing,
+the port budgets, the round trip of each bank, power and static IR drop are
+read again in ``make signoff`` on the release 1.1 layouts, and power is
+compared with release 1.0 level by level.
+
+Judgement and release
+---------------------
+
+Each change is judged at placement for the partitions (against place-r15,
+bank -4.9 ps, and place-r14, weight engine -2.3 ps) and at the tree stage
+for the top (against top-f5), and a level is routed only with setup nearly
+met and no global-route overflow. Release 1.1 is one ``make signoff`` from
+a clean checkout and an empty build folder, ``signoff run --release`` at
+every level, ``make handoff`` and ``make views``, on one commit.
+
 Memories
 ========
 

@@ -35,6 +35,7 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export SYNTH_CANONICALIZE_TCL = $(SIC_ROOT)/flow/synth/booth.tcl
+export SYNTH_SCRIPT           = $(SIC_ROOT)/flow/synth/synth.tcl
 
 # ------------------------------------------------------------
 # Corners

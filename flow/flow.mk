@@ -70,7 +70,8 @@ flow_image_lefs = $(FLOW_MACRO_LEFS) $(if $(filter sic_top,$(1)),$(filter %.lef,
 # Settings and scripts that each stage reads
 FLOW_SYNTH_VARS     = VERILOG_FILES SYNTH_BLACKBOXES SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS \
                       ADDER_MAP_FILE CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS ABC_AREA \
-                      DONT_USE_CELLS LIB_FILES ADDITIONAL_LEFS SYNTH_CANONICALIZE_TCL
+                      DONT_USE_CELLS LIB_FILES ADDITIONAL_LEFS SYNTH_CANONICALIZE_TCL SYNTH_SCRIPT
+FLOW_SYNTH_FILES    = $(addprefix flow/synth/,booth.tcl synth.tcl sic_fa_map.v sic_fa_polarity.py)
 FLOW_FLOORPLAN_VARS = DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_SITE \
                       SIC_M6_PITCH SIC_M6_OFFSET SIC_M6_WIDTH CORNERS SLOW_LIB_FILES \
                       FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIC_SDC SIC_FLOW \
@@ -152,7 +153,7 @@ endef
 define flow_level
 
 $(call flow_dir,$(1))/synth.key: FORCE
-	$$(call flow_key,$(1),$$@,flow/synth/sic_clock_gate.sv flow/synth/booth.tcl,$(FLOW_SYNTH_VARS),$$$$(sed -n 's/^VERILOG_FILES: //p' $$@.vars),orfs_synth)
+	$$(call flow_key,$(1),$$@,flow/synth/sic_clock_gate.sv $(FLOW_SYNTH_FILES),$(FLOW_SYNTH_VARS),$$$$(sed -n 's/^VERILOG_FILES: //p' $$@.vars),orfs_synth)
 
 $(call flow_dir,$(1))/synth.v: $(call flow_dir,$(1))/synth.key
 	$(call orfs_synth,$(1),do-yosys-canonicalize do-yosys)
@@ -446,7 +447,7 @@ check-demo-sdc: $(FLOW_DEMO_DB) flow/scripts/check_place.tcl
 FLOW_EARLY = $(BUILD)/signoff
 
 .PHONY: ci-flow ci-flow-demo $(addprefix ci-flow-early-,$(FLOW_LEVELS))
-ci-flow: $(addprefix ci-flow-early-,$(FLOW_LEVELS)) ci-flow-demo
+ci-flow: $(addprefix ci-flow-early-,$(FLOW_LEVELS)) ci-flow-demo check-multipliers check-multipliers-demo
 
 ci-flow-early-sic_bank: global-sic_bank
 	signoff run signoff/sic_bank.toml --early $(call flow_dir,sic_bank)/global.odb --out $(FLOW_EARLY)/sic_bank_early -j 4
@@ -460,3 +461,57 @@ ci-flow-early-sic_top: synth-sic_top
 
 ci-flow-demo: global-sic_bank
 	$(MAKE) --no-print-directory FLOW_DEMO_LEVEL=sic_bank FLOW_DEMO_DB=$(call flow_dir,sic_bank)/global.odb check-demo
+
+# ------------------------------------------------------------
+# Multiplier equivalence
+# ------------------------------------------------------------
+
+# Each synthesized multiplier module against its Booth form before the full
+# adders were mapped (booth.tcl writes it), with the cells' Liberty
+# functions. The demonstration swaps the outputs of one full adder in a
+# copy of the bank's netlist, which the check must fail.
+FLOW_CHECK_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*))
+FLOW_MULTIPLIER_LEVELS = sic_bank sic_weight
+
+flow_check_multipliers = SIC_WORK=$(2).eq SIC_LIBS='$(FLOW_CHECK_LIBS)' SIC_NETLIST=$(2) \
+  SIC_GOLD=$(call flow_dir,$(1))/objects/asap7/$(1)/base/sic_multipliers.rtlil \
+  yosys -c flow/scripts/check_multipliers.tcl > $(2).eq.log 2>&1
+
+.PHONY: check-multipliers check-multipliers-demo $(addprefix check-multipliers-,$(FLOW_MULTIPLIER_LEVELS))
+check-multipliers: $(addprefix check-multipliers-,$(FLOW_MULTIPLIER_LEVELS))
+
+$(addprefix check-multipliers-,$(FLOW_MULTIPLIER_LEVELS)): check-multipliers-%: synth-% flow/scripts/check_multipliers.tcl
+	@command -v yosys-abc > /dev/null || { echo "check-multipliers: FAIL yosys-abc not found"; exit 1; }
+	@$(call flow_check_multipliers,$*,$(call flow_dir,$*)/synth.v) \
+	  || { grep -h "^check_multipliers\|ERROR" $(call flow_dir,$*)/synth.v.eq.log; echo "check-multipliers: FAIL $*"; exit 1; }
+	@grep -h "^check_multipliers" $(call flow_dir,$*)/synth.v.eq.log
+
+check-multipliers-demo: synth-sic_bank flow/scripts/check_multipliers.tcl
+	@perl -0pe 's/(FAx1_ASAP7_75t_L [^;]*?)\.CON\(([^)]*)\)([^;]*?)\.SN\(([^)]*)\)/$$1.CON($$4)$$3.SN($$2)/' \
+	  $(call flow_dir,sic_bank)/synth.v > $(call flow_dir,sic_bank)/swapped.v
+	@! cmp -s $(call flow_dir,sic_bank)/synth.v $(call flow_dir,sic_bank)/swapped.v \
+	  || { echo "check-multipliers-demo: FAIL no full adder to swap"; exit 1; }
+	@if $(call flow_check_multipliers,sic_bank,$(call flow_dir,sic_bank)/swapped.v); then \
+	  echo "check-multipliers-demo: FAIL the swapped full adder passed"; exit 1; \
+	else \
+	  grep -h "FAIL sic_multipliers" $(call flow_dir,sic_bank)/swapped.v.eq.log; \
+	  echo "check-multipliers-demo: the swapped full adder fails, as it must"; \
+	fi
+
+# ------------------------------------------------------------
+# One multiply-accumulate unit
+# ------------------------------------------------------------
+
+# The bank's multiply-accumulate unit synthesized alone with the levels'
+# settings, and its worst path at SS after buffering without wires, to
+# compare multiplier mappings on one unit
+FLOW_UNIT = $(call flow_dir,unit)
+
+.PHONY: unit-mac
+unit-mac:
+	rm -rf $(FLOW_UNIT)
+	$(call orfs_synth,unit,synth)
+	UNIT_NETLIST=$(FLOW_UNIT)/results/asap7/sic_bank_cmac/base/1_2_yosys.v UNIT_SDC=flow/unit/unit.sdc \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/scripts/unit_timing.tcl > $(FLOW_UNIT)/unit_timing.rpt 2>&1
+	grep "Chip area for" $(FLOW_UNIT)/reports/asap7/sic_bank_cmac/base/synth_stat.txt | tail -1
+	grep -E "^unit:|^wns|^tns" $(FLOW_UNIT)/unit_timing.rpt

@@ -24,6 +24,15 @@ gate-level netlist, SPEF at SS, TT and FF, abstract LEF, Liberty models at
 SS, TT and FF, SDC of each mode and the partitions' port budgets); the
 abstracts and models are committed under `views/`.
 
+Release 1.1, the same block with fewer cells, less area and less power,
+is in progress on this branch. Its synthesis maps the multipliers' carry-
+save trees to the kit's full adder cell (specification, section "Area and
+power recovery"). The RTL is unchanged, the top's netlist is the same as
+release 1.0's, and every synthesized multiplier module is proved equal to
+its Booth form (`make check-multipliers`). The bank's and weight engine's
+layouts of release 1.1 have not been made or signed off yet, so the figures
+below are those of release 1.0, which stays buildable from its tag.
+
 The `signoff` command installed on the build machine is the project's
 sign-off and a tool that the project needs; only SIGNOFF PASS counts as
 signed off.
@@ -144,6 +153,8 @@ Open (each listed in `signoff/pending` with its figure, or below):
 | `make -j3 signoff` | every level to GDS (each flow step on seven threads, `FLOW_CORES`) and through `signoff run`, then flat timing, scan flush, four-state check, bench and `make targets`; fails unless every level says SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views of every level from its final layout, each read back in a fresh tool session (`make handoff-demo` shows the read-back failing on a damaged model) |
 | `make views` | copies the abstracts and timing models that `make handoff` wrote into `views/`, which sign-off's rebuilt check compares |
+| `make check-multipliers` | proves each synthesized multiplier module of the bank and the weight engine equal to its Booth form (`make check-multipliers-demo` shows the proof failing on a netlist with one full adder's outputs swapped) |
+| `make unit-mac` | synthesizes one bank multiply-accumulate unit alone and times it at SS after buffering, to compare multiplier mappings |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 `SIC_ECO=0` on make's command line or in the environment skips the ECO
