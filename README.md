@@ -142,6 +142,27 @@ Open (each listed in `signoff/pending` with its figure, or below):
 - Mutant survivors that no port test can reach are listed in
   `runs/runs.rst`.
 
+Release 1.1 (area and power recovery, specification section "Area and
+power recovery"), state on commit 395f727 and the runs record's section
+"Multiplier mapping":
+
+- Closed: the recovery plan, its review (design review, section "Review of
+  the recovery plan") and the synthesis of the bank and the weight engine
+  with the multipliers' carry-save trees as full adder cells. Synthesized
+  cells: bank 54,050 (release 1.0 61,997), weight engine 33,012 (36,665);
+  the top's netlist is byte for byte release 1.0's (7,543 cells). Every
+  multiplier module is proved equal to its Booth form, and the bench's
+  twelve runs pass on the synthesized netlists. Placement on release 1.0's
+  outlines reads -8.5 ps at SS for the bank (place-r18, against -4.9 ps in
+  place-r15) and -8.1 ps for the weight engine (place-r19, against -2.3 ps).
+- Open: the aims of at most 44,000 and 28,000 synthesized cells (one
+  attempt, the mapping above, missed them; the steps still open are listed
+  in the specification), the new outlines and the top strip that follows
+  them, the top's hold buffers (5,648 in top-f5), the pins that lose their
+  access points in the ECO's detailed routing (DRT-1231), the release 1.1
+  layouts and their sign-off, power against release 1.0, one `make signoff`
+  call from a clean checkout, and the tag `v1.1`.
+
 ## Using the repository
 
 | Command | What it does |
