@@ -1259,7 +1259,25 @@ and the middle thirds of its edges; its width is the sum of the new
 partition widths, channels and margins as in section "Die and row". The new
 outlines are set from the first placement of the new netlists, which is run
 on the release 1.0 outlines so that its slack compares with place-r15 and
-place-r14. Each new outline is then placed and globally routed before any
+place-r14. On the placed cell area of synth-m2 (place-r20 and place-r21, taps
+included) the outlines come out as the table below gives. Widths are whole
+sites; the bank keeps its width a multiple of the 5.4 um strap pitch.
+
+=================================== ===================== =====================
+Item                                Bank                  Weight engine
+=================================== ===================== =====================
+Placed cell area, synth-m2          7,618 um^2            4,955 um^2
+Macro area                          6,224 um^2            5,852 um^2
+Utilisation on the 1.0 outline      52.2%                 51.0%
+Die, release 1.0                    183.6 x 146.34 um     187.11 x 115.02 um
+Die at the target                   178.2 x 146.34 um     183.384 x 115.02 um
+Utilisation on that die             53.8%                 52.0%
+=================================== ===================== =====================
+
+With those partitions the top is 951.264 um wide (5.83:1) in place of
+976.59 um, with the channels and margins of section "Die and row". These
+outlines have not been laid out; they are set once the netlists meet their
+cell aims or the attempts at them end. Each new outline is then placed and globally routed before any
 detailed routing. The locked die-area goals are maxima, which smaller
 outlines meet; the top's new width is a change of the integration
 datasheet.
