@@ -78,6 +78,8 @@ export SETUP_SLACK_MARGIN     = 20
 export SLEW_MARGIN            = 20
 export SIC_SLVT_CAP           = 24
 export HOLD_SLACK_MARGIN      = 15
+# Scan links between flops of one leaf, repaired on their own after the tree
+export SIC_SCAN_HOLD_MARGIN   = 5
 
 # ------------------------------------------------------------
 # Clock tree

@@ -115,7 +115,13 @@ while {[llength $pending] > 0} {
 }
 puts [format "cts_repair_top: %d clock leaves split to reach %.1f ps" $splits $slew_target]
 
+# Scan links are repaired last, to their own margin, as in the partitions
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing_helper -max_buffer_percent $::env(SIC_HOLD_BUFFER_PERCENT)
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SIC_SCAN_HOLD_MARGIN) \
+  -max_buffer_percent $::env(SIC_HOLD_BUFFER_PERCENT) -verbose
 source $::env(SIC_SCRIPTS)/slvt_cap.tcl
 detailed_placement
 check_placement -verbose

@@ -349,6 +349,73 @@ foreach net [$block getNets] {
     incr changed_nets
   }
 }
+# Detailed routing cuts a wire where it crosses the edge of a worker box,
+# which lies on a gcell line, and one of the two pieces ends there without
+# extension. The incremental route below lays its boxes on the same lines
+# as the original route did. A worker that finds such a cut end on a pin
+# takes it for a contact of that pin, and when none of the pin's access
+# points lies inside that worker the router stops with DRT-1231. Kept nets
+# with a cut end on one of their own pins are therefore routed again.
+set grid [$block getGCellGrid]
+array set ::eco_gcell_x {}
+foreach x [$grid getGridX] {
+  set ::eco_gcell_x($x) 1
+}
+array set ::eco_gcell_y {}
+foreach y [$grid getGridY] {
+  set ::eco_gcell_y($y) 1
+}
+set ::eco_decoder [odb::dbWireDecoder]
+
+proc cut_end_on_pin {net} {
+  $::eco_decoder begin [$net getWire]
+  set ends {}
+  while {1} {
+    set op [$::eco_decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$::eco_decoder getPoint_ext] x y ext
+    if {$ext == 0 && ([info exists ::eco_gcell_x($x)] || [info exists ::eco_gcell_y($y)])} {
+      lappend ends [list [[$::eco_decoder getLayer] getName] $x $y]
+    }
+  }
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      foreach end $ends {
+        lassign $end end_layer x y
+        if {$end_layer eq [$layer getName]
+            && $x >= [$rect xMin] && $x <= [$rect xMax]
+            && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set cut_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [info exists dirty([$net getName])] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pin [cut_end_on_pin $net]
+  if {$pin ne ""} {
+    set dirty([$net getName]) $net
+    incr cut_nets
+    puts "eco: cut wire end on $pin, [$net getName] routed again"
+  }
+}
+puts "eco: $cut_nets kept nets with a cut wire end on a pin"
+
 set destroyed 0
 foreach name [lsort [array names dirty]] {
   set wire [$dirty($name) getWire]
