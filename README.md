@@ -143,25 +143,34 @@ Open (each listed in `signoff/pending` with its figure, or below):
   `runs/runs.rst`.
 
 Release 1.1 (area and power recovery, specification section "Area and
-power recovery"), state on commit 395f727 and the runs record's section
-"Multiplier mapping":
+power recovery"). The state below is that of commit 29b70f8; the runs
+record's sections "Multiplier mapping", "Bank of synth-m2 routed", "Hold
+buffers at the tree stage" and "ECO routing stops" give the runs.
 
-- Closed: the recovery plan, its review (design review, section "Review of
-  the recovery plan") and the synthesis of the bank and the weight engine
-  with the multipliers' carry-save trees as full adder cells. Synthesized
-  cells: bank 54,050 (release 1.0 61,997), weight engine 33,012 (36,665);
-  the top's netlist is byte for byte release 1.0's (7,543 cells). Every
-  multiplier module is proved equal to its Booth form, and the bench's
-  twelve runs pass on the synthesized netlists. Placement on release 1.0's
-  outlines reads -8.5 ps at SS for the bank (place-r18, against -4.9 ps in
-  place-r15) and -8.1 ps for the weight engine (place-r19, against -2.3 ps).
-- Open: the aims of at most 44,000 and 28,000 synthesized cells (one
-  attempt, the mapping above, missed them; the steps still open are listed
-  in the specification), the new outlines and the top strip that follows
-  them, the top's hold buffers (5,648 in top-f5), the pins that lose their
-  access points in the ECO's detailed routing (DRT-1231), the release 1.1
-  layouts and their sign-off, power against release 1.0, one `make signoff`
-  call from a clean checkout, and the tag `v1.1`.
+- Closed: the recovery plan and its review (design review, section "Review
+  of the recovery plan"); the synthesis of the bank and the weight engine
+  with the multipliers' carry-save trees as full adder cells (bank 54,050
+  synthesized cells against 61,997, weight engine 33,012 against 36,665;
+  the top's netlist is byte for byte release 1.0's); the proof that every
+  multiplier module equals its Booth form, and the bench's twelve runs on
+  the synthesized netlists. Placement on release 1.0's outlines reads
+  -8.5 ps at SS for the bank (place-r20, against -4.9 ps in place-r15) and
+  -8.1 ps for the weight engine (place-r21, against -2.3 ps). The bank,
+  routed without the ECO (route-r8), passes 26 sign-off checks at 29.0 mW
+  against 31.5 mW, with 8,204.5 um^2 of cells against 8,906.
+- Changed since those runs, and not yet laid out: scan links are repaired
+  after the tree to a margin of their own (5 ps), which on the bank's
+  placement took the tree stage's hold buffers from 3,266 to 1,423
+  (cts-r13); and the ECO routes again every kept net whose wire was cut on
+  one of its own pins, the cause found for its DRT-1231 stops.
+- Open: the cell aims of at most 44,000 and 28,000 synthesized cells (two
+  attempts have missed them: the full adder mapping, and ABC without its
+  own buffering, which lowered the synthesized count but raised the placed
+  one); the new outlines and the top strip that follows them; the top's
+  hold buffers (5,648 in top-f5), whose cause is not yet read on its
+  layout; the release 1.1 layouts with their ECOs and sign-off; power of
+  every level against release 1.0; one `make signoff` call from a clean
+  checkout; and the tag `v1.1`. CI passed on commit 70b7f05.
 
 ## Using the repository
 
