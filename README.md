@@ -162,7 +162,9 @@ buffers at the tree stage" and "ECO routing stops" give the runs.
   after the tree to a margin of their own (5 ps), which on the bank's
   placement took the tree stage's hold buffers from 3,266 to 1,423
   (cts-r13); and the ECO routes again every kept net whose wire was cut on
-  one of its own pins, the cause found for its DRT-1231 stops.
+  one of its own pins, the cause found for its DRT-1231 stops: on the
+  release 1.0 weight engine rebuilt, the ECO's detailed routing then
+  finished clean at its first attempt, where it had stopped before.
 - Open: the cell aims of at most 44,000 and 28,000 synthesized cells (two
   attempts have missed them: the full adder mapping, and ABC without its
   own buffering, which lowered the synthesized count but raised the placed
@@ -170,7 +172,7 @@ buffers at the tree stage" and "ECO routing stops" give the runs.
   hold buffers (5,648 in top-f5), whose cause is not yet read on its
   layout; the release 1.1 layouts with their ECOs and sign-off; power of
   every level against release 1.0; one `make signoff` call from a clean
-  checkout; and the tag `v1.1`. CI passed on commit 70b7f05.
+  checkout; and the tag `v1.1`. CI passed on commit 4311057.
 
 ## Using the repository
 
