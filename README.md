@@ -144,7 +144,7 @@ Open (each listed in `signoff/pending` with its figure, or below):
 
 Release 1.1 (area and power recovery, specification section "Area and
 power recovery"). The state below is that of commit 29b70f8; the runs
-record's sections "Multiplier mapping", "Bank of synth-m2 routed", "Hold
+record's sections "Multiplier mapping", "Partitions of synth-m2 routed", "Hold
 buffers at the tree stage" and "ECO routing stops" give the runs.
 
 - Closed: the recovery plan and its review (design review, section "Review
@@ -157,7 +157,10 @@ buffers at the tree stage" and "ECO routing stops" give the runs.
   -8.5 ps at SS for the bank (place-r20, against -4.9 ps in place-r15) and
   -8.1 ps for the weight engine (place-r21, against -2.3 ps). The bank,
   routed without the ECO (route-r8), passes 26 sign-off checks at 29.0 mW
-  against 31.5 mW, with 8,204.5 um^2 of cells against 8,906.
+  against 31.5 mW, with 8,204.5 um^2 of cells against 8,906. The weight
+  engine, routed the same way (route-r9), passes 25 at 33.7 mW against
+  34.6 mW; its port-register skew reads 54.9 ps against the 50 ps limit
+  (41.5 ps in release 1.0), an open item of its tree stage.
 - Changed since those runs, and not yet laid out: scan links are repaired
   after the tree to a margin of their own (5 ps), which on the bank's
   placement took the tree stage's hold buffers from 3,266 to 1,423
