@@ -1285,11 +1285,14 @@ datasheet.
 Top hold buffers
 ----------------
 
-Top-f5 carries 5,648 hold buffers in 15,697 placed cells. The tree stage's
-repair inserted 5,510 of them at a hold margin of 25 ps (3,211 at 15 ps in
-top-f2). The worst few hundred repairs are read on the successor of top-f5,
-and the cause is fixed at the tree or in the budgets, not with more
-buffers.
+Top-f5 carries 5,648 hold buffers in 15,697 placed cells. On a successor's
+tree stage more than half of them feed scan links (2,956 of 5,228 in
+top-t7): the top's chains are stitched by placement, and at the stage's
+25 ps margin every link took a buffer or a chain of them. Scan links are
+therefore repaired last, at every level, to a margin of their own
+(``SIC_SCAN_HOLD_MARGIN``, 5 ps), which left 2,926 on the same placement
+(top-t6). The functional paths that keep the rest are read next, and
+their margin is set from extracted figures, not raised for all paths.
 
 ECO routing
 -----------
