@@ -143,7 +143,7 @@ Open (each listed in `signoff/pending` with its figure, or below):
   `runs/runs.rst`.
 
 Release 1.1 (area and power recovery, specification section "Area and
-power recovery"). The state below is that of commit 29b70f8; the runs
+power recovery"). The state below is that of commit d3a8d56; the runs
 record's sections "Multiplier mapping", "Partitions of synth-m2 routed", "Hold
 buffers at the tree stage" and "ECO routing stops" give the runs.
 
@@ -161,10 +161,12 @@ buffers at the tree stage" and "ECO routing stops" give the runs.
   engine, routed the same way (route-r9), passes 25 at 33.7 mW against
   34.6 mW; its port-register skew reads 54.9 ps against the 50 ps limit
   (41.5 ps in release 1.0), an open item of its tree stage.
-- Changed since those runs, and not yet laid out: scan links are repaired
+- Changed since those runs, and not yet routed: scan links are repaired
   after the tree to a margin of their own (5 ps), which on the bank's
   placement took the tree stage's hold buffers from 3,266 to 1,423
-  (cts-r13); and the ECO routes again every kept net whose wire was cut on
+  (cts-r13), and on the top's from 5,228 to 2,926 (top-t7, top-t6; scan
+  links took 2,956 of the top's buffers at the old 25 ps margin, the cause
+  of top-f5's 5,648); and the ECO routes again every kept net whose wire was cut on
   one of its own pins, the cause found for its DRT-1231 stops: on the
   release 1.0 weight engine rebuilt, the ECO's detailed routing then
   finished clean at its first attempt, where it had stopped before.
@@ -172,8 +174,9 @@ buffers at the tree stage" and "ECO routing stops" give the runs.
   attempts have missed them: the full adder mapping, and ABC without its
   own buffering, which lowered the synthesized count but raised the placed
   one); the new outlines and the top strip that follows them; the top's
-  hold buffers (5,648 in top-f5), whose cause is not yet read on its
-  layout; the release 1.1 layouts with their ECOs and sign-off; power of
+  hold buffers on functional paths (about 2,200 at its 25 ps margin);
+  shift-mode hold after routing with the 5 ps scan margin; the weight
+  engine's port-register skew; the release 1.1 layouts with their ECOs and sign-off; power of
   every level against release 1.0; one `make signoff` call from a clean
   checkout; and the tag `v1.1`. CI passed on commit 4311057.
 
