@@ -96,6 +96,10 @@ export SIC_GATE_SKEW_BUFFERS  = 4
 export SIC_BRANCH_CELL        = BUFx4_ASAP7_75t_L
 export SIC_BRANCH_WINDOW      = 10
 export SIC_BRANCH_BUFFERS     = 6
+# Port registers more than SIC_PORT_SKEW_LATE ps after their mean get their
+# leaf driven one level up (port_skew.tcl); sign-off allows 50 ps.
+export SIC_PORT_SKEW_LATE    ?= 40
+export SIC_PORT_SKEW_EARLY    = 40
 
 # ------------------------------------------------------------
 # Routing and reports

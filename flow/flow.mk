@@ -81,7 +81,8 @@ FLOW_PLACE_VARS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SIC
 FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE \
                       SKIP_CTS_REPAIR_TIMING SIC_SRAM_EARLY SIC_SRAM_REACH SIC_SRAM_GATE \
                       SIC_GATE_SKEW_CELL SIC_GATE_SKEW_BUFFERS SIC_BRANCH_CELL SIC_BRANCH_WINDOW \
-                      SIC_BRANCH_BUFFERS SIC_SCAN_CHAINS SIC_SCAN_HOLD_MARGIN
+                      SIC_BRANCH_BUFFERS SIC_SCAN_CHAINS SIC_SCAN_HOLD_MARGIN \
+                      SIC_PORT_SKEW_LATE SIC_PORT_SKEW_EARLY
 FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
 FLOW_ECO_VARS       = SIC_ECO SIC_ECO_REROUTE SIC_ECO_SETUP SIC_CLOCK_SLEW SIC_ECO_CLOCK_SLEW_MARGIN SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
@@ -95,7 +96,7 @@ FLOW_PLACE_TCL     = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl 
 FLOW_PLACE_TCL_sic_top  = flow/scripts/scan_out_buffers.tcl flow/scripts/tie_cells.tcl
 FLOW_PLACE_VARS_sic_top = PRE_RESIZE_TCL SIC_SCAN_OUT_CELL
 FLOW_CTS_TCL       = $(addprefix flow/scripts/,cts_prepare.tcl sram_taps.tcl gate_skew.tcl cts_repair.tcl slvt_cap.tcl \
-                       branch_balance.tcl clock_util.tcl scan_restitch.tcl floorplan_util.tcl)
+                       branch_balance.tcl clock_util.tcl scan_restitch.tcl floorplan_util.tcl port_skew.tcl)
 FLOW_CTS_TCL_sic_top = $(addprefix flow/scripts/,cts_prepare_top.tcl trunk_top.tcl clock_util.tcl \
                          cts_repair_top.tcl branch_balance.tcl)
 FLOW_CTS_VARS_sic_top = PRE_CTS_TCL POST_CTS_TCL \

@@ -12,6 +12,7 @@ read_sdc $::env(SIC_SDC)
 source $::env(SIC_SCRIPTS)/clock_util.tcl
 sic_clock_pull 15
 estimate_parasitics -placement
+source $::env(SIC_SCRIPTS)/port_skew.tcl
 
 source $::env(SIC_SCRIPTS)/sram_taps.tcl
 source $::env(SIC_SCRIPTS)/branch_balance.tcl

@@ -29,12 +29,14 @@ SIC_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # Floorplan and scan
 # ------------------------------------------------------------
 
-# The first synthesis gave 7,100 um2 of cells, about 8,300 once scan and
-# repair are in, with 6,224 um2 of SRAM: 54% asks for 26,900 um2 of core.
-# The SRAM columns keep their 93.6 um at the south and the bus band its
-# 26 um at the north; the rest widens the spine.
-export DIE_AREA  = 0 0 183.6 146.34
-export CORE_AREA = 0.54 0.54 183.06 145.8
+# Release 1.0 had 183.6 um of width for about 8,300 um2 of placed cells.
+# The full adder mapping places 7,618 um2 (place-r20, taps included) beside
+# 6,224 um2 of SRAM: 54% asks for about 25,600 um2 of core. The SRAM
+# columns keep their 93.6 um at the south and the bus band its 26 um at the
+# north, so the height stays and the spine narrows, to a width that stays
+# a multiple of the 5.4 um strap pitch (53.8% on this die).
+export DIE_AREA  = 0 0 178.2 146.34
+export CORE_AREA = 0.54 0.54 177.66 145.8
 
 export PLACE_DENSITY     = 0.62
 export MAX_ROUTING_LAYER = M6

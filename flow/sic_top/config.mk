@@ -44,19 +44,19 @@ export ADDITIONAL_GDS  = $(foreach block,$(SIC_BLOCK_NAMES),$(SIC_BLOCKS)/$(bloc
 # Floorplan and scan
 # ------------------------------------------------------------
 
-# One row of partitions: four banks of 183.6 x 146.34 um and the centre
-# column, as wide as the 187.11 x 115.02 um weight engine so that every
+# One row of partitions: four banks of 178.2 x 146.34 um and the centre
+# column, as wide as the 183.384 x 115.02 um weight engine so that every
 # channel between partitions is 10.8 um. The row stands 5.4 um inside the
 # core on the west, east and south, where the outer banks' far ports and the
 # weight engine's stream ports are reached (with 1.08 um those strips had no
 # routing capacity, top-t4), and a channel of 10.26 um runs along its north
 # side:
-#   width  0.54 + 5.4 + 4 x 183.6 + 187.11 + 4 x 10.8 + 5.4 + 0.54 = 976.59
+#   width  0.54 + 5.4 + 4 x 178.2 + 183.384 + 4 x 10.8 + 5.4 + 0.54 = 951.264
 #   height 0.54 + 5.4 + 146.34 + 10.26 + 0.54                    = 163.08
 # The top logic takes the 40.5 um of the centre column above the weight
 # engine, under the regressor pins.
-export DIE_AREA  = 0 0 976.59 163.08
-export CORE_AREA = 0.54 0.54 976.05 162.54
+export DIE_AREA  = 0 0 951.264 163.08
+export CORE_AREA = 0.54 0.54 950.724 162.54
 
 # The stock macro placer still runs over the fixed partitions and rejects
 # one whose halo leaves the core.

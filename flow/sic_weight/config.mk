@@ -31,16 +31,22 @@ SIC_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Floorplan and scan
 # ------------------------------------------------------------
 
-# Synthesis gives 4,270 um2 of cells, which grew to 4,980 in placement
-# with scan and repair, beside 5,852 um2 of SRAM and 80 um2 of taps: 52%
-# asks for 21,200 um2 of core. The 84 um SRAMs stand on the south edge
-# under a 31 um strip for the bus input registers, so the height stays and
-# the width follows (3,445 sites).
-export DIE_AREA  = 0 0 187.11 115.02
-export CORE_AREA = 0.54 0.54 186.57 114.48
+# The full adder mapping places 4,955 um2 of cells (place-r21, taps
+# included) beside 5,852 um2 of SRAM: 52% asks for about 20,800 um2 of
+# core. The 84 um SRAMs stand on the south edge under a 31 um strip for the
+# bus input registers, so the height stays and the width follows (3,376
+# sites, 52.0% on this die; release 1.0 had 187.11 um).
+export DIE_AREA  = 0 0 183.384 115.02
+export CORE_AREA = 0.54 0.54 182.844 114.48
 
 export PLACE_DENSITY     = 0.60
 export MAX_ROUTING_LAYER = M6
 
 export SIC_SCAN_CHAINS = clk 0
 export SIC_UTILISATION = 52 3
+
+# The output queue's registers stand at the south edge beyond two SRAMs
+# from the level-4 buffer that serves them: route-r9 read them 57 to 60 ps
+# after the port registers' mean at SS where the tree stage's estimate read
+# 15 ps. Their leaves go one level up from 10 ps late (port_skew.tcl).
+export SIC_PORT_SKEW_LATE = 10
