@@ -85,7 +85,7 @@ FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SI
                       SIC_PORT_SKEW_LATE SIC_PORT_SKEW_EARLY
 FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
-FLOW_ECO_VARS       = SIC_ECO SIC_ECO_REROUTE SIC_ECO_SETUP SIC_CLOCK_SLEW SIC_ECO_CLOCK_SLEW_MARGIN SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
+FLOW_ECO_VARS       = SIC_HOLD_CELLS SIC_ECO SIC_ECO_REROUTE SIC_ECO_SETUP SIC_CLOCK_SLEW SIC_ECO_CLOCK_SLEW_MARGIN SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
 FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl eco_clock.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
 
 FLOW_FLOORPLAN_TCL = $(addprefix flow/scripts/,floorplan_util.tcl pins.tcl macro_place.tcl \
@@ -101,7 +101,7 @@ FLOW_CTS_TCL_sic_top = $(addprefix flow/scripts/,cts_prepare_top.tcl trunk_top.t
                          cts_repair_top.tcl branch_balance.tcl)
 FLOW_CTS_VARS_sic_top = PRE_CTS_TCL POST_CTS_TCL \
                         SIC_HOLD_BUFFER_PERCENT SIC_TRUNK_FEED_CELL SIC_TRUNK_DELAY_CELL SIC_TRUNK_WIRE \
-                        SIC_TRUNK_WINDOW SIC_TRUNK_STEPS SIC_CLOCK_SLEW SIC_CLOCK_SLEW_MARGIN
+                        SIC_TRUNK_WINDOW SIC_TRUNK_STEPS SIC_CLOCK_SLEW SIC_CLOCK_SLEW_MARGIN SIC_HOLD_CELLS
 
 # Synthesis writes the local parameters of a black-box partition onto its
 # instances, which the netlist reader cannot parse. The partitions take no

@@ -115,6 +115,13 @@ while {[llength $pending] > 0} {
 }
 puts [format "cts_repair_top: %d clock leaves split to reach %.1f ps" $splits $slew_target]
 
+# The kit's hold buffers (HB*xp67) fall under the platform's bar on weak
+# cells. One of them gives the delay of three or four BUFx2 at FF, and on
+# top-t6's placement they took the repair from 2,933 buffers to 1,660.
+if {[env_var_exists_and_non_empty SIC_HOLD_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(SIC_HOLD_CELLS)]
+}
+
 # Scan links are repaired last, to their own margin, as in the partitions
 set scan_inputs [get_pins -hierarchical */SI]
 set_false_path -hold -to $scan_inputs
@@ -122,6 +129,9 @@ repair_timing_helper -max_buffer_percent $::env(SIC_HOLD_BUFFER_PERCENT)
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(SIC_SCAN_HOLD_MARGIN) \
   -max_buffer_percent $::env(SIC_HOLD_BUFFER_PERCENT) -verbose
+if {[env_var_exists_and_non_empty SIC_HOLD_CELLS]} {
+  set_dont_use [get_lib_cells $::env(SIC_HOLD_CELLS)]
+}
 source $::env(SIC_SCRIPTS)/slvt_cap.tcl
 detailed_placement
 check_placement -verbose

@@ -240,7 +240,13 @@ foreach round {1 2} {
 }
 
 repair_timing -setup -setup_margin $::env(SIC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+if {[env_var_exists_and_non_empty SIC_HOLD_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(SIC_HOLD_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(SIC_ECO_HOLD_MARGIN) -verbose
+if {[env_var_exists_and_non_empty SIC_HOLD_CELLS]} {
+  set_dont_use [get_lib_cells $::env(SIC_HOLD_CELLS)]
+}
 source $::env(SIC_SCRIPTS)/slvt_cap.tcl
 
 # Only new and resized cells move in legalisation.

@@ -45,9 +45,12 @@ export SIC_SCAN_CHAINS = clk 0
 export SIC_UTILISATION = 54 3
 
 # The ECO's incremental detailed routing stopped twice on scan-enable pins
-# without access points, on nets that it had not touched (eco-b3), so the
-# bank's ECO routes every net again on the kept guides.
-export SIC_ECO_REROUTE = all
+# without access points, on nets that it had not touched (eco-b3), and the
+# bank's ECO routed every net again on the kept guides. The cause was a
+# kept net's wire cut on a gcell line through a pin's shape, which the
+# incremental route took for a pin contact (runs record, "ECO routing stops
+# on pins without access points"); eco.tcl now routes such nets again, so
+# the bank's ECO routes only the nets that it changes.
 # That full routing moved the paths that the first round had repaired:
 # eco-b4 came out at -20.6 ps at SS where the round read +10.3 ps, since a
 # slew buffer that its repair_design added (load_slew26216, 60 loads) got

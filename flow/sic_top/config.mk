@@ -94,6 +94,8 @@ export SIC_BRANCH_CELL         = BUFx4_ASAP7_75t_L
 export SIC_BRANCH_WINDOW       = 30
 export SIC_BRANCH_BUFFERS      = 12
 export SIC_HOLD_BUFFER_PERCENT = 100
+# Hold repair at the tree stage and in the ECO may use the kit's delay cells
+export SIC_HOLD_CELLS          = HB*xp67_ASAP7_75t_*
 
 # An input path into the regressor skid that the repairs had met with
 # 15 ps in hand missed hold by 6.3 ps at SS once extracted (top-f2), so
