@@ -94,7 +94,7 @@ flow_pdn_tcl = $(addprefix flow/scripts/,$(if $(filter sic_top,$(1)),pdn_top.tcl
 FLOW_FLOORPLAN_VARS_sic_top = POST_PDN_TCL
 FLOW_PLACE_TCL     = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl slvt_cap.tcl post_place.tcl)
 FLOW_PLACE_TCL_sic_top  = flow/scripts/scan_out_buffers.tcl flow/scripts/tie_cells.tcl
-FLOW_PLACE_VARS_sic_top = PRE_RESIZE_TCL SIC_SCAN_OUT_CELL
+FLOW_PLACE_VARS_sic_top = PRE_RESIZE_TCL SIC_SCAN_OUT_CELL SIC_TIE_REACH SIC_TIE_LOADS
 FLOW_CTS_TCL       = $(addprefix flow/scripts/,cts_prepare.tcl sram_taps.tcl gate_skew.tcl cts_repair.tcl slvt_cap.tcl \
                        branch_balance.tcl clock_util.tcl scan_restitch.tcl floorplan_util.tcl port_skew.tcl)
 FLOW_CTS_TCL_sic_top = $(addprefix flow/scripts/,cts_prepare_top.tcl trunk_top.tcl clock_util.tcl \

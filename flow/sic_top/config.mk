@@ -118,5 +118,8 @@ export SLEW_MARGIN = 30
 # scan outputs on the west edge, which get a buffer of their own before
 # the repair after placement.
 export SIC_SCAN_CHAINS   = clk 0 pclk 1
+# Neighbouring loads of a constant share one tie cell
+export SIC_TIE_REACH     = 10
+export SIC_TIE_LOADS     = 8
 export PRE_RESIZE_TCL    = $(SIC_SCRIPTS)/scan_out_buffers.tcl
 export SIC_SCAN_OUT_CELL = BUFx4_ASAP7_75t_R
