@@ -107,7 +107,9 @@ export SIC_PORT_SKEW_EARLY    = 40
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
-export POST_GLOBAL_ROUTE_TCL = $(SIC_SCRIPTS)/slvt_cap.tcl
+# Hold after global routing is repaired by the hook, scan links last
+export PRE_GLOBAL_ROUTE_TCL  = $(SIC_SCRIPTS)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SIC_SCRIPTS)/grt_repair.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # The ECO on the routed database acts below this setup slack (ps) or on any

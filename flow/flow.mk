@@ -83,7 +83,9 @@ FLOW_CTS_VARS       = HOLD_SLACK_MARGIN CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SI
                       SIC_GATE_SKEW_CELL SIC_GATE_SKEW_BUFFERS SIC_BRANCH_CELL SIC_BRANCH_WINDOW \
                       SIC_BRANCH_BUFFERS SIC_SCAN_CHAINS SIC_SCAN_HOLD_MARGIN \
                       SIC_PORT_SKEW_LATE SIC_PORT_SKEW_EARLY
-FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL
+FLOW_ROUTE_VARS     = MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL \
+                      PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SIC_SCAN_HOLD_MARGIN SIC_HOLD_CELLS
+FLOW_ROUTE_TCL      = $(addprefix flow/scripts/,slvt_cap.tcl grt_prepare.tcl grt_repair.tcl)
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
 FLOW_ECO_VARS       = SIC_HOLD_CELLS SIC_ECO SIC_ECO_REROUTE SIC_ECO_SETUP SIC_CLOCK_SLEW SIC_ECO_CLOCK_SLEW_MARGIN SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
 FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl eco_clock.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
@@ -195,7 +197,7 @@ $(call flow_dir,$(1))/cts.odb: $(call flow_dir,$(1))/cts.key
 	cp $(call flow_results,$(1))/4_cts.odb $$@
 
 $(call flow_dir,$(1))/route.key: FORCE $(call flow_dir,$(1))/cts.odb
-	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/cts.key flow/scripts/slvt_cap.tcl,$(FLOW_ROUTE_VARS))
+	$$(call flow_key,$(1),$$@,$(call flow_dir,$(1))/cts.key $(FLOW_ROUTE_TCL),$(FLOW_ROUTE_VARS))
 
 $(call flow_dir,$(1))/routed.odb: $(call flow_dir,$(1))/route.key
 	$(call orfs,$(1),do-5_1_grt)
