@@ -214,17 +214,17 @@ RR-1  A polarity fault on one tree edge, or a      Serious  Each multiplier modu
       timing and area runs never show.                      combinational prover), and the bench   swapped-adder
                                                             runs on the synthesized netlists       demonstration fails);
                                                             before a placement is judged.          gatesim on synth-m1
-RR-2  The expected cells miss the aims (53,462     Serious  The aims stay. The plan names the      synth-m1, synth-m2, the
-      against 44,000, 33,274 against 28,000), and           steps still open, and an aim that      further
-      the open steps cannot close the gap.                  three attempts miss is listed with     attempts in the runs
-                                                            its best figure.                       record
+RR-2  The expected cells miss the aims (53,462     Serious  The aims stay. The plan names the      synth-m1, synth-m2,
+      against 44,000, 33,274 against 28,000), and           steps still open, and an aim that      place-r22, synth-a3 (three
+      the open steps cannot close the gap.                  three attempts miss is listed with     attempts missed; listed
+                                                            its best figure.                       in signoff/pending)
 RR-3  Full adder cells have one drive strength,    Serious  Judged at placement with the full SDC  place-r16 to place-r19
       so repair can only buffer or swap their Vt;           against place-r14 and place-r15, and
       the unit's margin before wires is small.              the worst paths read for full adder
                                                             stages.
-RR-4  Judging on the release 1.0 outlines looks    Minor    Each new outline is placed and         not run
-      better than the outline that ships.                   globally routed before detailed
-                                                            routing.
+RR-4  Judging on the release 1.0 outlines looks    Minor    Each new outline is placed and         place-r23, place-r24;
+      better than the outline that ships.                   globally routed before detailed        global routes of route-r10
+                                                            routing.                               and route-r11 (no overflow)
 RR-5  A narrower strip moves the top's pins and    Serious  Pin edges and middle thirds stay; the  not run (top floorplan
       its footprint, and the outline is a locked            locked die-area goals are maxima; the  check on the new strip)
       target.                                               new width goes into the integration
@@ -235,10 +235,10 @@ RR-6  Less power is claimed with no power run,     Serious  Power is read level 
 RR-7  The SLVT share can rise, since a Vt swap is  Minor    The cap after every repair holds the   place-r16 (7.2% SLVT)
       the repair's main lever on adder paths.               share at 24%; counts are read at
                                                             placement and at the tree stage.
-RR-8  The top's 5,648 hold buffers have no target  Serious  The hold slack histogram and the       not run
-      and point to a systematic skew at the                 launch and capture latencies at the
-      partition ports.                                      partition ports are read on the
-                                                            successor of top-f5.
+RR-8  The top's 5,648 hold buffers have no target  Serious  The hold slack histogram and the       top-t6, top-t7, top-t8
+      and point to a systematic skew at the                 launch and capture latencies at the    (scan links and the input
+      partition ports.                                      partition ports are read on the        budget's reference; no
+                                                            successor of top-f5.                   skew at the partition ports)
 RR-9  Scan is not mentioned; chains can break or   Serious  Scan insertion is unchanged and after  not run (scan flush and
       miss shift hold on the new layouts.                   synthesis; the multiplier modules      shift hold on the 1.1
                                                             hold no flop.                          layouts)
@@ -247,9 +247,9 @@ RR-10 Budgets, flat timing, models and the round   Serious  All are read again i
 RR-11 ECO settings tuned on release 1.0 may not    Serious  The ECO stages run on the 1.1 routed   not run
       suit the new databases.                               databases, and their settings are
                                                             reviewed against their reports.
-RR-12 Thousands of full adder cells may add pin    Serious  The first detailed route of the new    not run
-      access failures in detailed routing.                  bank is read for pin access by cell
-                                                            master.
+RR-12 Thousands of full adder cells may add pin    Serious  The first detailed route of the new    route-r8 (detailed routing
+      access failures in detailed routing.                  bank is read for pin access by cell    ended with no violation;
+                                                            master.                                not read by master)
 RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   not run
       and can break the IR share.                           at sign-off.
 RR-14 The unit rows of the cell table did not add  Minor    A row for clock gates and SRAM         specification, section

@@ -1239,13 +1239,14 @@ The bank ends 12.8% and the weight engine 10.0% below release 1.0 in cells,
 and 8.5% and 4.3% in area. Areas are the Liberty areas of the standard cells
 and leave out the macros. Cells fall more than area, since one full adder
 cell replaces two or three smaller ones. Both levels stay above the aims of
-release 1.1 (at most 44,000 and 28,000 cells). The steps still open for the
-aims are, in order of expected gain: ABC's own buffering (3,323 buffers in
-the bank's netlist and 1,959 in the weight engine's, which the flow's
-repair would place anyway), the operand selection of the multiply-
-accumulate units, which the mapping does not touch, and the inverters on
-tree edges that skip a level (636 bit edges in the bank and 438 in the
-weight engine keep one).
+release 1.1 (at most 44,000 and 28,000 cells). Two further mappings were
+tried and left out: ABC without its own buffering (3,323 buffers in the
+bank's netlist), which lowered the synthesized count but raised the placed
+one, and the second ABC script for every module, which raised both (bank
+59,764 cells). After three attempts the aims stay open with the figures of
+the adopted mapping. What is left untouched is the operand selection of
+the multiply-accumulate units and the inverters on tree edges that skip a
+level (636 bit edges in the bank and 438 in the weight engine keep one).
 
 Outlines
 --------
@@ -1275,12 +1276,11 @@ Utilisation on that die             53.8%                 52.0%
 =================================== ===================== =====================
 
 With those partitions the top is 951.264 um wide (5.83:1) in place of
-976.59 um, with the channels and margins of section "Die and row". These
-outlines have not been laid out; they are set once the netlists meet their
-cell aims or the attempts at them end. Each new outline is then placed and globally routed before any
-detailed routing. The locked die-area goals are maxima, which smaller
-outlines meet; the top's new width is a change of the integration
-datasheet.
+976.59 um, with the channels and margins of section "Die and row". The
+locked die-area goals are maxima, which smaller outlines meet; the top's
+new width is a change of the integration datasheet. On these outlines the
+bank placed at -6.8 ps and the weight engine at -3.8 ps at SS (place-r23,
+place-r24), and both routed globally without overflow.
 
 Top hold buffers
 ----------------
