@@ -100,6 +100,7 @@ export SIC_BRANCH_BUFFERS     = 6
 # leaf driven one level up (port_skew.tcl); sign-off allows 50 ps.
 export SIC_PORT_SKEW_LATE    ?= 40
 export SIC_PORT_SKEW_EARLY    = 40
+export SIC_PORT_SKEW_LEVELS   = 2
 
 # ------------------------------------------------------------
 # Routing and reports

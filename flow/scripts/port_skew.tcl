@@ -13,10 +13,13 @@
 # which sees only estimates, read those registers 15.2 ps after the mean.
 # A leaf whose port registers arrive more than SIC_PORT_SKEW_LATE ps after
 # the mean is driven one level higher (from the net in front of its parent
-# buffer), which takes the parent's delay out of its branch. A move stays
-# only when every port register of that leaf then lies at most
-# SIC_PORT_SKEW_LATE ps after and SIC_PORT_SKEW_EARLY ps before the new
-# mean; otherwise the leaf goes back.
+# buffer), which takes the parent's delay out of its branch, up to
+# SIC_PORT_SKEW_LEVELS levels. A move stays when the leaf's latest port
+# register comes nearer the mean and none is more than SIC_PORT_SKEW_EARLY
+# ps before it. In cts-r16 a rule that also wanted the leaf within
+# SIC_PORT_SKEW_LATE after one level kept the queue's leaves where they
+# were (11 to 19 ps late one level up), and route-r11 read them 79 to 101 ps
+# after the mean.
 source $::env(SIC_SCRIPTS)/clock_util.tcl
 
 set block [ord::get_db_block]
@@ -112,13 +115,6 @@ foreach leaf [dict keys $leaves] {
     puts "port_skew: $leaf is no tree buffer, left"
     continue
   }
-  set old_net [$input getNet]
-  set parent [sic_net_driver $old_net]
-  if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"} {
-    puts "port_skew: $leaf has no parent buffer, left"
-    continue
-  }
-  set up_net [[[$parent getInst] findITerm A] getNet]
 
   # Every port register on this leaf, late or not
   set leaf_pins {}
@@ -127,25 +123,39 @@ foreach leaf [dict keys $leaves] {
       lappend leaf_pins $pin
     }
   }
-  lassign [sic_leaf_span $leaf_pins] early_before late_before
 
-  $input disconnect
-  $input connect $up_net
-  estimate_parasitics -placement
-  set new_mean [sic_port_mean $pins]
-  lassign [sic_leaf_span $leaf_pins] early late
-  if {$late - $new_mean <= $window && $new_mean - $early <= $early_window} {
-    incr moved
-    set mean $new_mean
-    puts [format "port_skew: %s now driven from %s, its port registers %.1f to %.1f ps after the mean (before %.1f to %.1f)" \
-            $leaf [$up_net getName] [expr {$early - $mean}] [expr {$late - $mean}] \
-            [expr {$early_before - $mean}] [expr {$late_before - $mean}]]
-  } else {
+  for {set level 0} {$level < $::env(SIC_PORT_SKEW_LEVELS)} {incr level} {
+    lassign [sic_leaf_span $leaf_pins] early_before late_before
+    if {$late_before - $mean <= $window} {
+      break
+    }
+    set old_net [$input getNet]
+    set parent [sic_net_driver $old_net]
+    if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL" ||
+        ![string match "BUF*" [[[$parent getInst] getMaster] getName]]} {
+      puts "port_skew: $leaf has no parent buffer on [$old_net getName], left"
+      break
+    }
+    set up_net [[[$parent getInst] findITerm A] getNet]
     $input disconnect
-    $input connect $old_net
+    $input connect $up_net
     estimate_parasitics -placement
-    puts [format "port_skew: %s left on %s (one level up its port registers read %.1f to %.1f ps from the mean)" \
-            $leaf [$old_net getName] [expr {$early - $new_mean}] [expr {$late - $new_mean}]]
+    set new_mean [sic_port_mean $pins]
+    lassign [sic_leaf_span $leaf_pins] early late
+    if {$late - $new_mean < $late_before - $mean && $new_mean - $early <= $early_window} {
+      incr moved
+      puts [format "port_skew: %s now driven from %s, its port registers %.1f to %.1f ps after the mean (before %.1f to %.1f)" \
+              $leaf [$up_net getName] [expr {$early - $new_mean}] [expr {$late - $new_mean}] \
+              [expr {$early_before - $mean}] [expr {$late_before - $mean}]]
+      set mean $new_mean
+    } else {
+      $input disconnect
+      $input connect $old_net
+      estimate_parasitics -placement
+      puts [format "port_skew: %s left on %s (one level up its port registers read %.1f to %.1f ps from the mean)" \
+              $leaf [$old_net getName] [expr {$early - $new_mean}] [expr {$late - $new_mean}]]
+      break
+    }
   }
 }
-puts [format "port_skew: %d leaves moved one level up, port register mean %.1f ps" $moved $mean]
+puts [format "port_skew: %d levels raised, port register mean %.1f ps" $moved $mean]

@@ -50,3 +50,8 @@ export SIC_UTILISATION = 52 3
 # after the port registers' mean at SS where the tree stage's estimate read
 # 15 ps. Their leaves go one level up from 10 ps late (port_skew.tcl).
 export SIC_PORT_SKEW_LATE = 10
+
+# Route-r11's ECO left one port path to a clock gate's enable 10.7 ps short
+# at sign-off (wiss_valid to u_regressor_gate). As in the bank, the last
+# step swaps the logic cells of paths under 10 ps to their SLVT twins.
+export SIC_ECO_SWAP = 1
