@@ -25,13 +25,15 @@ SS, TT and FF, SDC of each mode and the partitions' port budgets); the
 abstracts and models are committed under `views/`.
 
 Release 1.1, the same block with fewer cells, less area and less power,
-is in progress on this branch. Its synthesis maps the multipliers' carry-
-save trees to the kit's full adder cell (specification, section "Area and
-power recovery"). The RTL is unchanged, the top's netlist is the same as
-release 1.0's, and every synthesized multiplier module is proved equal to
-its Booth form (`make check-multipliers`). The bank's and weight engine's
-layouts of release 1.1 have not been made or signed off yet, so the figures
-below are those of release 1.0, which stays buildable from its tag.
+is in progress on this branch (specification, section "Area and power
+recovery"). Its synthesis maps the multipliers' carry-save trees to the
+kit's full adder cell; the RTL is unchanged, the top's netlist is the same
+as release 1.0's, and every synthesized multiplier module is proved equal
+to its Booth form (`make check-multipliers`). The bank of release 1.1 is
+signed off (eco-b7, SIGNOFF PASS); the weight engine and the top are not
+yet, so the table below still gives release 1.0's figures, and release
+1.0 stays buildable from its tag. The section "Release 1.1" under Status
+gives the state.
 
 The `signoff` command installed on the build machine is the project's
 sign-off and a tool that the project needs; only SIGNOFF PASS counts as
@@ -142,43 +144,47 @@ Open (each listed in `signoff/pending` with its figure, or below):
 - Mutant survivors that no port test can reach are listed in
   `runs/runs.rst`.
 
-Release 1.1 (area and power recovery, specification section "Area and
-power recovery"). The state below is that of commit d3a8d56; the runs
-record's sections "Multiplier mapping", "Partitions of synth-m2 routed", "Hold
-buffers at the tree stage" and "ECO routing stops" give the runs.
+### Release 1.1
 
-- Closed: the recovery plan and its review (design review, section "Review
-  of the recovery plan"); the synthesis of the bank and the weight engine
-  with the multipliers' carry-save trees as full adder cells (bank 54,050
-  synthesized cells against 61,997, weight engine 33,012 against 36,665;
-  the top's netlist is byte for byte release 1.0's); the proof that every
-  multiplier module equals its Booth form, and the bench's twelve runs on
-  the synthesized netlists. Placement on release 1.0's outlines reads
-  -8.5 ps at SS for the bank (place-r20, against -4.9 ps in place-r15) and
-  -8.1 ps for the weight engine (place-r21, against -2.3 ps). The bank,
-  routed without the ECO (route-r8), passes 26 sign-off checks at 29.0 mW
-  against 31.5 mW, with 8,204.5 um^2 of cells against 8,906. The weight
-  engine, routed the same way (route-r9), passes 25 at 33.7 mW against
-  34.6 mW; its port-register skew reads 54.9 ps against the 50 ps limit
-  (41.5 ps in release 1.0), an open item of its tree stage.
-- Changed since those runs, and not yet routed: scan links are repaired
-  after the tree to a margin of their own (5 ps), which on the bank's
-  placement took the tree stage's hold buffers from 3,266 to 1,423
-  (cts-r13), and on the top's from 5,228 to 2,926 (top-t7, top-t6; scan
-  links took 2,956 of the top's buffers at the old 25 ps margin, the cause
-  of top-f5's 5,648); and the ECO routes again every kept net whose wire was cut on
-  one of its own pins, the cause found for its DRT-1231 stops: on the
-  release 1.0 weight engine rebuilt, the ECO's detailed routing then
-  finished clean at its first attempt, where it had stopped before.
-- Open: the cell aims of at most 44,000 and 28,000 synthesized cells (two
-  attempts have missed them: the full adder mapping, and ABC without its
-  own buffering, which lowered the synthesized count but raised the placed
-  one); the new outlines and the top strip that follows them; the top's
-  hold buffers on functional paths (about 2,200 at its 25 ps margin);
-  shift-mode hold after routing with the 5 ps scan margin; the weight
-  engine's port-register skew; the release 1.1 layouts with their ECOs and sign-off; power of
-  every level against release 1.0; one `make signoff` call from a clean
-  checkout; and the tag `v1.1`. CI passed on commit 4311057.
+The state below is that of the commit that last changed this section; the
+runs record's sections from "Multiplier mapping" on give the runs, and
+every figure names its run there.
+
+| Figure | Release 1.0 | Release 1.1 so far | Run |
+|---|---|---|---|
+| Bank synthesized cells | 61,997 | 54,046 (aim at most 44,000: missed) | synth-m2, eco-b7 sign-off |
+| Weight engine synthesized cells | 36,665 | 33,007 (aim at most 28,000: missed) | synth-m2, eco-w2 sign-off |
+| Bank outline | 26,868 um^2 | 26,078 um^2 (178.2 x 146.34 um, 53.7% placed) | place-r23 |
+| Weight engine outline | 21,521 um^2 | 21,093 um^2 (183.384 x 115.02 um, 52.0%) | place-r24 |
+| Top outline | 976.59 x 163.08 um | 951.264 x 163.08 um, placed and routed globally on views of eco-b7 and eco-w2 | top-f6 |
+| Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 8,036.9 um^2, 28.8 mW | eco-b7 sign-off |
+| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,522 um^2, 33.8 mW (layout failing) | eco-w2 sign-off |
+| Bank setup, hold | +11.3 ps, +7.1 ps | +1.6 ps, +1.7 ps | eco-b7 sign-off |
+| Top placed cells | 15,697 (5,648 hold buffers) | 11,376 at global route (1,925 hold cells; aim at most 10,000: missed) | top-f6 |
+| Bench: interval, symbol, round trip | 86, 33,092, 52 | 86, 33,092, 52 at every bank | eco-b7 sign-off |
+
+- Closed: the recovery plan and its review (design review, section
+  "Review of the recovery plan"); the synthesis with full adder cells and
+  its proof; the new outlines, placed and routed; the bank of release 1.1,
+  SIGNOFF PASS on eco-b7 (29 checks) with its views in `views/`. The top's
+  hold buffers were read to their causes: scan links (repaired last, to
+  5 ps, at the tree stage and after global routing, where the flow's own
+  repair had added 2,262 to the bank) and the input ports' budget, whose
+  reference register gets no clock reconvergence credit; the top's hold
+  repair now uses the kit's delay cells (2,926 to 1,838 cells on one
+  placement), and its tie cells are shared by neighbouring loads (677 to
+  94). The ECO's DRT-1231 stops are cured: the bank's ECO routes only what
+  it changes and finished clean at the first attempt in both rounds.
+- Open: the weight engine fails sign-off on eco-w2 (port-register skew
+  83.6 ps against 50 ps on the output queue's registers, and setup
+  -10.7 ps on one port path into a clock gate); `port_skew.tcl` and its
+  ECO were changed for both, and the level is being laid out again. The
+  cell aims for the bank, the weight engine and the top are missed after
+  three attempts each and are listed in `signoff/pending` with their best
+  figures. Then: the top's layout, ECO and sign-off on the final
+  partitions, power of the whole block, one `make signoff` call from a
+  clean checkout with its time, `signoff run --release` at every level,
+  `make handoff`, `make views` and the tag `v1.1`.
 
 ## Using the repository
 
