@@ -1290,18 +1290,31 @@ tree stage more than half of them feed scan links (2,956 of 5,228 in
 top-t7): the top's chains are stitched by placement, and at the stage's
 25 ps margin every link took a buffer or a chain of them. Scan links are
 therefore repaired last, at every level, to a margin of their own
-(``SIC_SCAN_HOLD_MARGIN``, 5 ps), which left 2,926 on the same placement
-(top-t6). The functional paths that keep the rest are read next, and
-their margin is set from extracted figures, not raised for all paths.
+(``SIC_SCAN_HOLD_MARGIN``, 5 ps), both after the tree and after global
+routing, where the flow's own repair would otherwise repair them again to
+the stage's margin. That left 2,926 on the same placement (top-t6).
+
+Most of the rest serve the input ports. Their hold budget counts from the
+register whose clock arrives nearest the mean at every corner, and a path
+from a port referenced to a register's clock gets no clock reconvergence
+credit, so the 5% derates on the shared trunk count in full (about 20 ps
+at FF). The budget stays as the integration datasheet gives it. The
+top's hold repair uses the kit's hold cells (``HB4xp67``), each about the
+delay of three or four ``BUFx2`` at FF, which took the same tree stage to
+1,838 cells (top-t8). The top's tie cells, one for each constant bit after
+synthesis, are shared by loads within 10 um (677 to 94).
 
 ECO routing
 -----------
 
-The incremental detailed routing of the ECO stage stops on pins without
+The incremental detailed routing of the ECO stage stopped on pins without
 access points (DRT-1231) on nets that the ECO did not touch, so the weight
-engine's ECO needs a second attempt and the bank's routes every net again.
-The weight engine's release 1.0 layout is made again to read why those pins
-lose their access points, and the fix goes where the cause is.
+engine's ECO needed a second attempt and the bank's routed every net again.
+The cause is a kept wire that the first detailed routing cut on a gcell
+line through a pin's shape, which the incremental routing takes for a pin
+contact. The ECO now routes every such net again, and the bank's ECO routes
+only what it changes: both of eco-b7's rounds finished clean at the first
+attempt.
 
 Checks of the new netlists
 --------------------------
