@@ -218,7 +218,12 @@ engine (two detailed-routing attempts), about 3 hours to the bank (its
 first round routes every net again, `SIC_ECO_REROUTE = all`, 74.7 minutes
 and 26.2 GB in detailed routing; its second round took two attempts, the
 second 44.7 minutes and 27.1 GB; the swap step about 10 minutes), and
-about 25 minutes to the top. The ECOs of different levels wait for each
+about 25 minutes to the top. Those figures are release 1.0's. On release
+1.1's bank (eco-b7) the ECO routes only what it changes, and each of its
+two rounds took about 35 minutes with a clean first attempt; detailed
+routing took 58.7 minutes (23.1 GB) for the bank and 33.3 minutes
+(16.9 GB) for the weight engine, run side by side by hand, with 38.6 GB in
+use at the peak. The ECOs of different levels wait for each
 other under the routing lock. In clean-1 (`make -j3 signoff` on commit
 ccacacf from an empty build folder) the top's final layout was written
 7 hours 30 minutes after the start; the partitions' sign-off runs went on
