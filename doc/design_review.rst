@@ -229,9 +229,9 @@ RR-5  A narrower strip moves the top's pins and    Serious  Pin edges and middle
       its footprint, and the outline is a locked            locked die-area goals are maxima; the  check on the new strip)
       target.                                               new width goes into the integration
                                                             datasheet.
-RR-6  Less power is claimed with no power run,     Serious  Power is read level by level at        not run
-      and fewer cells need not mean less power.             sign-off with the bench's activity and
-                                                            compared with release 1.0.
+RR-6  Less power is claimed with no power run,     Serious  Power is read level by level at        eco-b7 (28.8 against
+      and fewer cells need not mean less power.             sign-off with the bench's activity and 31.5 mW), eco-w2 (33.8
+                                                            compared with release 1.0.             against 34.6); top not run
 RR-7  The SLVT share can rise, since a Vt swap is  Minor    The cap after every repair holds the   place-r16 (7.2% SLVT)
       the repair's main lever on adder paths.               share at 24%; counts are read at
                                                             placement and at the tree stage.
@@ -239,19 +239,19 @@ RR-8  The top's 5,648 hold buffers have no target  Serious  The hold slack histo
       and point to a systematic skew at the                 launch and capture latencies at the    (scan links and the input
       partition ports.                                      partition ports are read on the        budget's reference; no
                                                             successor of top-f5.                   skew at the partition ports)
-RR-9  Scan is not mentioned; chains can break or   Serious  Scan insertion is unchanged and after  not run (scan flush and
-      miss shift hold on the new layouts.                   synthesis; the multiplier modules      shift hold on the 1.1
-                                                            hold no flop.                          layouts)
+RR-9  Scan is not mentioned; chains can break or   Serious  Scan insertion is unchanged and after  shift hold: eco-b7
+      miss shift hold on the new layouts.                   synthesis; the multiplier modules      sign-off; scan flush on
+                                                            hold no flop.                          the 1.1 layouts not run
 RR-10 Budgets, flat timing, models and the round   Serious  All are read again in make signoff on  not run
       trip of each bank are not derived again.              the 1.1 layouts.
-RR-11 ECO settings tuned on release 1.0 may not    Serious  The ECO stages run on the 1.1 routed   not run
-      suit the new databases.                               databases, and their settings are
-                                                            reviewed against their reports.
+RR-11 ECO settings tuned on release 1.0 may not    Serious  The ECO stages run on the 1.1 routed   eco-b7 (routes only its
+      suit the new databases.                               databases, and their settings are      changes), eco-w2 (swap
+                                                            reviewed against their reports.        step added after it)
 RR-12 Thousands of full adder cells may add pin    Serious  The first detailed route of the new    route-r8 (detailed routing
       access failures in detailed routing.                  bank is read for pin access by cell    ended with no violation;
                                                             master.                                not read by master)
-RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   not run
-      and can break the IR share.                           at sign-off.
+RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   eco-b7 (0.22%), eco-w2
+      and can break the IR share.                           at sign-off.                           (0.30%); top not run
 RR-14 The unit rows of the cell table did not add  Minor    A row for clock gates and SRAM         specification, section
       up to the totals, and cells flatter the               wrappers was added, and area is given  "Expected cells and area"
       mapping against area.                                 beside cells.
