@@ -307,7 +307,7 @@ image-$(1): $(call flow_dir,$(1))/place_check.rpt
 	echo 'read_db $(call flow_dir,$(1))/placed.odb; write_def $(call flow_dir,$(1))/placed.def' > $(call flow_dir,$(1))/write_def.tcl
 	openroad -no_splash -exit $(call flow_dir,$(1))/write_def.tcl > /dev/null
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIC_DEF=$(call flow_dir,$(1))/placed.def \
-	  SIC_LEFS="$(call flow_image_lefs,$(1))" SIC_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_placed.png \
+	  SIC_LEFS="$(call flow_image_lefs,$(1))" SIC_IMAGE_HIDE="$(if $(filter sic_top,$(1)),M7 M8 M9 V7 V8 OBS)" SIC_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_placed.png \
 	  klayout -zz -r $(FLOW_SCRIPTS)/save_image.py
 
 # The final picture is drawn from the final DEF, with its routing.
@@ -315,7 +315,7 @@ image-$(1): $(call flow_dir,$(1))/place_check.rpt
 image-final-$(1): $(call flow_dir,$(1))/final.odb
 	mkdir -p doc/images
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIC_DEF=$(call flow_results,$(1))/6_final.def \
-	  SIC_LEFS="$(call flow_image_lefs,$(1))" SIC_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_final.png \
+	  SIC_LEFS="$(call flow_image_lefs,$(1))" SIC_IMAGE_HIDE="$(if $(filter sic_top,$(1)),M7 M8 M9 V7 V8 OBS)" SIC_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_final.png \
 	  klayout -zz -r $(FLOW_SCRIPTS)/save_image.py
 
 endef

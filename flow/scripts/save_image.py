@@ -26,8 +26,21 @@ view.max_hier()
 # Pin names would stand beside the die as text; the pins themselves stay.
 view.set_config("text-visible", "false")
 
-view.zoom_fit()
-box = view.box()
+# Layers named in SIC_IMAGE_HIDE (a name, or a purpose such as OBS) are left
+# out. At the top the partitions' obstructions and the M7 to M9 mesh would
+# hide the top's own cells and the buses between the partitions.
+hidden = os.environ.get("SIC_IMAGE_HIDE", "").split()
+layer = view.begin_layers()
+while hidden and not layer.at_end():
+    name = layer.current().source_name
+    if any(name == h or name.startswith(h + ".") or ("." + h) in name for h in hidden):
+        props = layer.current().dup()
+        props.visible = False
+        view.set_layer_properties(layer, props)
+    layer.next()
+
+box = view.active_cellview().layout().top_cell().dbbox()
 width = 1200
-height = max(200, int(width * box.height() / box.width()))
+height = max(200, int(width * box.height() / box.width()) + 40)
+view.zoom_box(box.enlarged(box.width() * 0.01, box.width() * 0.01))
 view.save_image(os.environ["SIC_IMAGE"], width, height)

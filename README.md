@@ -150,17 +150,19 @@ The state below is that of the commit that last changed this section; the
 runs record's sections from "Multiplier mapping" on give the runs, and
 every figure names its run there.
 
+![Top of release 1.1 after detailed routing (top-f6), without the partitions' obstructions and the M7 to M9 mesh: the top's logic above the weight engine and the buses along the north channel](doc/images/sic_top_f6.png)
+
 | Figure | Release 1.0 | Release 1.1 so far | Run |
 |---|---|---|---|
 | Bank synthesized cells | 61,997 | 54,046 (aim at most 44,000: missed) | synth-m2, eco-b7 sign-off |
 | Weight engine synthesized cells | 36,665 | 33,007 (aim at most 28,000: missed) | synth-m2, eco-w2 sign-off |
 | Bank outline | 26,868 um^2 | 26,078 um^2 (178.2 x 146.34 um, 53.7% placed) | place-r23 |
 | Weight engine outline | 21,521 um^2 | 21,093 um^2 (183.384 x 115.02 um, 52.0%) | place-r24 |
-| Top outline | 976.59 x 163.08 um | 951.264 x 163.08 um, placed and routed globally on views of eco-b7 and eco-w2 | top-f6 |
+| Top outline | 976.59 x 163.08 um | 951.264 x 163.08 um, routed with no violation on views of eco-b7 and eco-w2 (no ECO or sign-off yet) | top-f6 |
 | Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 8,036.9 um^2, 28.8 mW | eco-b7 sign-off |
 | Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,522 um^2, 33.8 mW (layout failing) | eco-w2 sign-off |
 | Bank setup, hold | +11.3 ps, +7.1 ps | +1.6 ps, +1.7 ps | eco-b7 sign-off |
-| Top placed cells | 15,697 (5,648 hold buffers) | 11,376 at global route (1,925 hold cells; aim at most 10,000: missed) | top-f6 |
+| Top placed cells | 15,697 (5,648 hold buffers) | 11,376 logic cells after detailed routing (1,925 hold cells; aim at most 10,000: missed) | top-f6 |
 | Bench: interval, symbol, round trip | 86, 33,092, 52 | 86, 33,092, 52 at every bank | eco-b7 sign-off |
 
 - Closed: the recovery plan and its review (design review, section
