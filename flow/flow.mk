@@ -41,9 +41,13 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          SIC_BLOCKS=$(abspath $(FLOW_BUILD)) \
          DONT_USE_CELLS='$(FLOW_DONT_USE)' \
          $(2)
-# Detailed routing of a partition peaks at about 25 GB, so routes of
-# different levels wait for each other under one lock.
-FLOW_ROUTE_LOCK = flock $(abspath $(FLOW_BUILD))/.detailed_route.lock
+# Detailed routing of a partition of release 1.1 peaked at 23.1 GB (bank)
+# and 16.9 GB (weight engine), 38.6 GB in use with both side by side on
+# the build machine's 47 GB, so the partitions route side by side. The top
+# routes only after both partitions' final layouts. On a smaller machine,
+# FLOW_ROUTE_LOCK='flock FILE' on make's command line makes the detailed
+# routes and ECOs of different levels wait for each other under one lock.
+FLOW_ROUTE_LOCK ?=
 
 orfs_synth = $(call orfs,$(1),DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' SIC_SYNTH=1 $(2))
 

@@ -205,10 +205,12 @@ every figure names its run there.
 
 `SIC_ECO=0` on make's command line or in the environment skips the ECO
 stage, and the final stage then streams the routed database as it is.
-Detailed routing of a partition peaks at 22 to 26 GB, so the detailed
-routes and ECOs of different levels wait for each other under one lock
-(`build/flow/.detailed_route.lock`), while the other stages of the
-partitions run side by side. On this machine `make -j3 signoff
+Detailed routing of a partition of release 1.1 peaks at 23.1 GB (bank)
+and 16.9 GB (weight engine), so the two partitions route side by side on
+the build machine's 47 GB; `FLOW_ROUTE_LOCK='flock FILE'` on make's command
+line makes the detailed routes and ECOs of different levels wait for each
+other under one lock on a smaller machine. The figures that follow are
+release 1.0's, whose routes ran under that lock. On this machine `make -j3 signoff
 FLOW_CORES=7 SIC_ECO=0` took 4 hours 15 minutes from an empty build folder
 to its verdict: a bank about 2 hours 50 minutes from synthesis to GDS
 (79.7 minutes in detailed routing, 24.7 GB), the weight engine about
