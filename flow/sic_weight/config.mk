@@ -50,6 +50,17 @@ export SIC_UTILISATION = 52 3
 # after the port registers' mean at SS where the tree stage's estimate read
 # 15 ps. Their leaves go one level up from 10 ps late (port_skew.tcl).
 export SIC_PORT_SKEW_LATE = 10
+# The tree stage balances the port registers' leaves on the whole tree
+# after the common repair (cts_repair_weight.tcl, port_balance.tcl): each
+# change stays when the worst port register comes 0.5 ps or more nearer
+# the mean, until it is within 25 ps, for the eight furthest leaves, up to
+# 40 changes; far loads are those over 40 um from their driver.
+export POST_CTS_TCL             = $(SIC_SCRIPTS)/cts_repair_weight.tcl
+export SIC_PORT_BALANCE_TARGET  = 25
+export SIC_PORT_BALANCE_GAIN    = 0.5
+export SIC_PORT_BALANCE_REACH   = 40
+export SIC_PORT_BALANCE_TRIES   = 8
+export SIC_PORT_BALANCE_STEPS   = 40
 
 # Route-r11's ECO left one port path to a clock gate's enable 10.7 ps short
 # at sign-off (wiss_valid to u_regressor_gate). As in the bank, the last
