@@ -31,10 +31,10 @@ set ::env(SIC_PORT_SKEW_LEVELS) 0
 source $::env(SIC_SCRIPTS)/port_skew.tcl
 set ::env(SIC_PORT_SKEW_LEVELS) $port_balance_levels
 
-set block [ord::get_db_block]
+# ORFS sources a hook inside a procedure, so the procedures below read the
+# database and the settings themselves.
 set target $::env(SIC_PORT_BALANCE_TARGET)
 set gain $::env(SIC_PORT_BALANCE_GAIN)
-set reach [expr {round($::env(SIC_PORT_BALANCE_REACH) * 1000)}]
 
 estimate_parasitics -placement
 set pins [sic_port_register_pins]
@@ -79,7 +79,8 @@ proc port_balance_reconnect {iterm net} {
 
 # Candidate changes for one leaf: each a list of {description do undo}
 proc port_balance_candidates {leaf distance} {
-  global block reach
+  set block [ord::get_db_block]
+  set reach [expr {round($::env(SIC_PORT_BALANCE_REACH) * 1000)}]
   set inst [$block findInst $leaf]
   if {$inst eq "NULL" || ![port_balance_is_buffer $inst]} {
     return {}
@@ -148,7 +149,7 @@ proc port_balance_candidates {leaf distance} {
 
 set ::port_balance_copies 0
 proc port_balance_copy {driver net far cx cy} {
-  global block
+  set block [ord::get_db_block]
   set master [[$driver getInst] getMaster]
   set name "clkbuf_port_balance_$::port_balance_copies"
   set inst [odb::dbInst_create $block $master $name]
