@@ -16,10 +16,13 @@
 # from the mean of them all. For the leaves furthest from the mean it tries,
 # one change at a time: a late leaf driven from the net in front of its
 # parent buffer; an early leaf driven from the output of the nearest tree
-# buffer on its own net; and, on the net of a late leaf, a copy of the
-# net's driver at the centre of the loads further than SIC_PORT_BALANCE_REACH
-# um from it, which then drives them. A change stays when the worst distance
-# falls by SIC_PORT_BALANCE_GAIN ps or more; otherwise it is undone. The step
+# buffer on its own net; and, on the net of a late leaf and on each net
+# above it up to four levels, a copy of the net's driver at the centre of
+# the loads further than SIC_PORT_BALANCE_REACH um from it, which then
+# drives them. A change stays when the worst distance
+# falls by SIC_PORT_BALANCE_GAIN ps or more and the worst setup slack
+# (placement estimates) stays at or above the lower of its value before the
+# step and -SIC_PORT_BALANCE_SETUP ps; otherwise it is undone. The step
 # ends when the worst distance is within SIC_PORT_BALANCE_TARGET ps, when no
 # change of the SIC_PORT_BALANCE_TRIES furthest leaves helps, or after
 # SIC_PORT_BALANCE_STEPS kept changes.
@@ -99,27 +102,37 @@ proc port_balance_candidates {leaf distance} {
       lappend candidates [list "$leaf driven from [$up getName]" \
                             [list port_balance_reconnect $input $up] [list port_balance_reconnect $input $net]]
     }
-    # A copy of the driver next to the far loads of the net
-    lassign [[$driver getInst] getLocation] dx dy
-    set far {}
-    set sx 0
-    set sy 0
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} {
-        continue
+    # On the leaf's own net and on each net above it up to the root, a copy
+    # of the net's driver at the centre of its loads that stand further than
+    # the reach from it, which then drives them
+    set path_net $net
+    for {set level 0} {$level < 4 && $path_net ne "NULL"} {incr level} {
+      set path_driver [sic_net_driver $path_net]
+      if {$path_driver eq "NULL" || ![port_balance_is_buffer [$path_driver getInst]]} {
+        break
       }
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $dx) + abs($y - $dy) > $reach} {
-        lappend far $iterm
-        incr sx $x
-        incr sy $y
+      lassign [[$path_driver getInst] getLocation] dx dy
+      set far {}
+      set sx 0
+      set sy 0
+      foreach iterm [$path_net getITerms] {
+        if {$iterm eq $path_driver} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+          lappend far $iterm
+          incr sx $x
+          incr sy $y
+        }
       }
-    }
-    if {[llength $far] >= 2 && [port_balance_is_buffer [$driver getInst]]} {
-      set cx [expr {$sx / [llength $far]}]
-      set cy [expr {$sy / [llength $far]}]
-      lappend candidates [list "[llength $far] far loads of [$net getName] driven from a copy of [[$driver getInst] getName] at ([expr {$cx / 1000.0}], [expr {$cy / 1000.0}])" \
-                            [list port_balance_copy $driver $net $far $cx $cy] [list port_balance_uncopy $net $far]]
+      if {[llength $far] >= 1} {
+        set cx [expr {$sx / [llength $far]}]
+        set cy [expr {$sy / [llength $far]}]
+        lappend candidates [list "[llength $far] far loads of [$path_net getName] driven from a copy of [[$path_driver getInst] getName] at ([expr {$cx / 1000.0}], [expr {$cy / 1000.0}])" \
+                              [list port_balance_copy $path_driver $path_net $far $cx $cy] [list port_balance_uncopy $path_net $far]]
+      }
+      set path_net [[[$path_driver getInst] findITerm A] getNet]
     }
   } else {
     # The nearest tree buffer on the leaf's own net, one level down
@@ -174,7 +187,9 @@ proc port_balance_uncopy {net far} {
 }
 
 lassign [port_balance_state $pins] worst mean order
-puts [format "port_balance: %d port registers, mean %.1f ps, worst %.1f ps from it" [llength $pins] $mean $worst]
+set setup [sta::worst_slack -max]
+set setup_floor [expr {-$::env(SIC_PORT_BALANCE_SETUP)}]
+puts [format "port_balance: %d port registers, mean %.1f ps, worst %.1f ps from it; setup %.1f ps" [llength $pins] $mean $worst $setup]
 set kept 0
 while {$worst > $target && $kept < $::env(SIC_PORT_BALANCE_STEPS)} {
   set improved 0
@@ -185,12 +200,14 @@ while {$worst > $target && $kept < $::env(SIC_PORT_BALANCE_STEPS)} {
       {*}$do
       estimate_parasitics -placement
       lassign [port_balance_state $pins] new_worst new_mean new_order
-      if {$new_worst <= $worst - $gain} {
+      set new_setup [sta::worst_slack -max]
+      if {$new_worst <= $worst - $gain && $new_setup >= min($setup, $setup_floor)} {
         if {[string match "*copy of*" $description]} {
           incr ::port_balance_copies
         }
-        puts [format "port_balance: %s: worst %.1f ps (before %.1f), mean %.1f ps" $description $new_worst $worst $new_mean]
+        puts [format "port_balance: %s: worst %.1f ps (before %.1f), mean %.1f ps, setup %.1f ps" $description $new_worst $worst $new_mean $new_setup]
         set worst $new_worst
+        set setup [expr {min($setup, $new_setup)}]
         set mean $new_mean
         set order $new_order
         set improved 1

@@ -49,17 +49,24 @@ export SIC_UTILISATION = 52 3
 # from the level-4 buffer that serves them: route-r9 read them 57 to 60 ps
 # after the port registers' mean at SS where the tree stage's estimate read
 # 15 ps. Their leaves go one level up from 10 ps late (port_skew.tcl).
-export SIC_PORT_SKEW_LATE = 10
-# The tree stage balances the port registers' leaves on the whole tree
-# after the common repair (cts_repair_weight.tcl, port_balance.tcl): each
-# change stays when the worst port register comes 0.5 ps or more nearer
-# the mean, until it is within 25 ps, for the eight furthest leaves, up to
-# 40 changes; far loads are those over 40 um from their driver.
+# The port registers' leaves are balanced on the whole tree after the
+# common repair (cts_repair_weight.tcl, port_balance.tcl), in place of
+# port_skew.tcl's leaf moves: in cts-r17 those raised 31 levels, eight of
+# them onto one level-2 net, which slowed the branches below it by up to
+# 100 ps, and setup at the tree stage fell from +20.0 ps (the tree without
+# the moves) to -5.3 ps, and to -28.4 ps with the balance on top (cts-r18).
+# A change stays when the worst port register comes 0.5 ps or more nearer
+# the mean and setup stays at or above the lower of its value and -10 ps,
+# until it is within 25 ps, for the 16 furthest leaves, up to 40 changes;
+# far loads are those over 40 um from their driver.
+export SIC_PORT_SKEW_LATE       = 10
+export SIC_PORT_SKEW_LEVELS     = 0
 export POST_CTS_TCL             = $(SIC_SCRIPTS)/cts_repair_weight.tcl
 export SIC_PORT_BALANCE_TARGET  = 25
 export SIC_PORT_BALANCE_GAIN    = 0.5
+export SIC_PORT_BALANCE_SETUP   = 10
 export SIC_PORT_BALANCE_REACH   = 40
-export SIC_PORT_BALANCE_TRIES   = 8
+export SIC_PORT_BALANCE_TRIES   = 16
 export SIC_PORT_BALANCE_STEPS   = 40
 
 # Route-r11's ECO left one port path to a clock gate's enable 10.7 ps short
