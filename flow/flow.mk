@@ -132,6 +132,11 @@ flow_eco = $(FLOW_ROUTE_LOCK) $(call orfs,$(1),SIC_DB=$(2) SIC_SPEF=$(3) \
 flow_eco_clock = $(call orfs,$(1),SIC_DB=$(2) SIC_SPEF=$(3) \
                    SIC_OUT=$(call flow_dir,$(1))/eco_clock.txt RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_clock.tcl \
                    RUN_LOG_NAME_STEM=$(4) run)
+# The weight engine's late port leaves, read on the same database, add
+# copies of their longest tree wire's driver to that list
+flow_eco_port = $(if $(filter %eco_port_skew.tcl,$(FLOW_ECO_TCL_$(1))),&& $(call orfs,$(1),SIC_DB=$(2) SIC_SPEF=$(3) \
+                  SIC_OUT=$(call flow_dir,$(1))/eco_clock.txt RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_port_skew.tcl \
+                  RUN_LOG_NAME_STEM=$(4) run))
 flow_eco_log = $(call flow_dir,$(1))/logs/asap7/$(1)/base/$(2).log
 FLOW_ECO_ATTEMPTS = 4
 
@@ -240,7 +245,8 @@ $(call flow_dir,$(1))/eco_routed.odb: $(call flow_dir,$(1))/eco.key
 	  cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; \
 	else \
 	rm -f $(call flow_dir,$(1))/eco_clock.txt; \
-	{ $(call flow_eco_clock,$(1),$(call flow_dir,$(1))/prefinal.odb,$(call flow_dir,$(1))/prefinal.spef,5_4_eco_clock) && \
+	{ $(call flow_eco_clock,$(1),$(call flow_dir,$(1))/prefinal.odb,$(call flow_dir,$(1))/prefinal.spef,5_4_eco_clock) \
+	  $(call flow_eco_port,$(1),$(call flow_dir,$(1))/prefinal.odb,$(call flow_dir,$(1))/prefinal.spef,5_4_eco_port) && \
 	  $(call flow_eco_round,$(1),$(call flow_dir,$(1))/prefinal.odb,$(call flow_dir,$(1))/prefinal.spef,5_4_eco); } || \
 	  { echo "flow: the ECO of $(1) did not finish clean; the final stage takes the routed database"; \
 	    cp $(call flow_dir,$(1))/routed.odb $(call flow_results,$(1))/5_route.odb; }; \

@@ -11,16 +11,26 @@
 # The routed layout (route-r12) then had those leaves' port registers 80 to
 # 83 ps after the port registers' mean, against sign-off's 50 ps.
 #
-# This step runs in the ECO after the extracted parasitics are read
-# (SIC_ECO_PRE_TCL). For each leaf whose port registers arrive more than
-# SIC_ECO_PORT_LATE ps after the mean, it takes the net on the leaf's path
-# to the root, up to four levels, whose wire from its driver to the path's
-# load takes longest, if that is SIC_ECO_PORT_WIRE ps or more. The loads of
-# that net further than SIC_ECO_PORT_REACH um from its driver then get a
-# copy of the driver at their centre, fed from the driver's own input, so
-# that the long wire carries one load and starts a level earlier. Each net
-# gets one copy. The ECO legalises the copies and routes their nets and
-# the nets that they left again; sign-off reads the result.
+# This step reads the routed database with its extracted slow corner, as
+# eco_clock.tcl does, after it. For each leaf whose port registers arrive
+# more than SIC_ECO_PORT_LATE ps after the mean, it takes the net on the
+# leaf's path to the root, up to four levels, whose wire from its driver to
+# the path's load takes longest, if that is SIC_ECO_PORT_WIRE ps or more.
+# The loads of that net further than SIC_ECO_PORT_REACH um from its driver
+# are added to the ECO's list of clock copies (SIC_OUT, eco_clock.tcl's
+# format): the ECO then gives them a copy of the net's driver at their
+# centre, fed from the driver's own input, before it reads any parasitics,
+# so that the long wire carries one load. Each net gets one copy. The ECO
+# legalises the copies and routes their nets and the nets that they left
+# again; sign-off reads the result.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SIC_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SIC_SDC)
+source $::env(SIC_SCRIPTS)/set_rc.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SIC_SPEF)
 source $::env(SIC_SCRIPTS)/clock_util.tcl
 
 
@@ -99,6 +109,7 @@ puts [format "eco_port_skew: %d port registers, mean %.1f ps, %d leaves over %.0
 
 # The longest wire on each late leaf's path
 set eco_port_nets [dict create]
+set eco_port_worst [dict create]
 dict for {leaf distance} $eco_port_late {
   set inst [$eco_port_block findInst $leaf]
   set load [$inst findITerm A]
@@ -121,49 +132,35 @@ dict for {leaf distance} $eco_port_late {
           $leaf $distance $best_wire [expr {$best eq "" ? "none" : [$best getName]}]]
   if {$best ne "" && $best_wire >= $::env(SIC_ECO_PORT_WIRE)} {
     dict set eco_port_nets [$best getName] $best
+    if {![dict exists $eco_port_worst [$best getName]] || $distance > [dict get $eco_port_worst [$best getName]]} {
+      dict set eco_port_worst [$best getName] $distance
+    }
   }
 }
 
 set eco_port_copies 0
+set channel [open $::env(SIC_OUT) a]
 dict for {name net} $eco_port_nets {
   set driver [sic_net_driver $net]
-  set source [[$driver getInst] findITerm A]
   lassign [[$driver getInst] getLocation] dx dy
   set far {}
-  set sx 0
-  set sy 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $dx) + abs($y - $dy) > $eco_port_reach} {
-      lappend far $iterm
-      incr sx $x
-      incr sy $y
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   if {[llength $far] == 0} {
     continue
   }
-  set master [[$driver getInst] getMaster]
-  set copy [odb::dbInst_create $eco_port_block $master "eco_port_skew_$eco_port_copies"]
-  set copy_net [odb::dbNet_create $eco_port_block "eco_port_skew_net_$eco_port_copies"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [$source getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  set x [expr {$sx / [llength $far] - [$master getWidth] / 2}]
-  set y [expr {$sy / [llength $far] - [$master getHeight] / 2}]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  puts [format "eco_port_skew: %d loads of %s to a copy of %s at (%.1f, %.1f) um, fed from %s" \
-          [llength $far] $name [[$driver getInst] getName] \
-          [expr {double($x) / [$eco_port_block getDbUnitsPerMicron]}] \
-          [expr {double($y) / [$eco_port_block getDbUnitsPerMicron]}] [[$source getNet] getName]]
+  set worst [dict get $eco_port_worst $name]
+  puts $channel [list $name [format %.1f $worst] $far]
+  puts [format "eco_port_skew: %d loads of %s to a copy of %s: %s" \
+          [llength $far] $name [[$driver getInst] getName] [join $far " "]]
   incr eco_port_copies
 }
-puts "eco_port_skew: $eco_port_copies driver copies"
+close $channel
+puts "eco_port_skew: $eco_port_copies driver copies listed in $::env(SIC_OUT)"

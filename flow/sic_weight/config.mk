@@ -76,10 +76,9 @@ export SIC_ECO_SWAP = 1
 # The ECO feeds the port leaves that routing left more than 40 ps after
 # the port registers' mean past the longest wire on their path, when that
 # wire takes 25 ps or more, from a copy of its driver among the loads that
-# stand over 40 um from it (eco_port_skew.tcl): route-r12's extracted
-# wire to the output queue's level-4 buffer took 70 ps where the tree
-# stage estimated 28 ps.
-export SIC_ECO_PRE_TCL    = $(SIC_SCRIPTS)/eco_port_skew.tcl
+# stand over 40 um from it (eco_port_skew.tcl, a session of its own after
+# eco_clock.tcl): route-r12's extracted wire to the output queue's level-4
+# buffer took 70 ps where the tree stage estimated 28 ps.
 export SIC_ECO_PORT_LATE  = 40
 export SIC_ECO_PORT_WIRE  = 25
 export SIC_ECO_PORT_REACH = 40
