@@ -82,3 +82,9 @@ export SIC_ECO_SWAP = 1
 export SIC_ECO_PORT_LATE  = 40
 export SIC_ECO_PORT_WIRE  = 25
 export SIC_ECO_PORT_REACH = 40
+# The first round's copies move the clock of hundreds of registers (the
+# output queue's and the split leaves'), and it read hold at -17.1 ps
+# before its routing on its own estimates, so a second round reads the
+# first round's layout with its extraction and mends what moved, as the
+# bank's does.
+export SIC_ECO_ROUNDS = 2
