@@ -65,6 +65,7 @@ if {![file exists $::env(SIC_ECO_CLOCK)]} {
 }
 set channel [open $::env(SIC_ECO_CLOCK) r]
 set splits 0
+set split_index 0
 foreach line [split [string trim [read $channel]] "\n"] {
   if {$line eq ""} {
     continue
@@ -83,8 +84,15 @@ foreach line [split [string trim [read $channel]] "\n"] {
   set buffer [$driver getInst]
   set master [$buffer getMaster]
   incr splits
-  set copy [odb::dbInst_create $block $master "eco_clock_split_$splits"]
-  set copy_net [odb::dbNet_create $block "eco_clock_split_net_$splits"]
+  # A second round reads the first round's copies, so each copy takes the
+  # first index whose names are free.
+  incr split_index
+  while {[$block findInst "eco_clock_split_$split_index"] ne "NULL"
+         || [$block findNet "eco_clock_split_net_$split_index"] ne "NULL"} {
+    incr split_index
+  }
+  set copy [odb::dbInst_create $block $master "eco_clock_split_$split_index"]
+  set copy_net [odb::dbNet_create $block "eco_clock_split_net_$split_index"]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$buffer findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
