@@ -30,7 +30,7 @@ recovery"). Its synthesis maps the multipliers' carry-save trees to the
 kit's full adder cell; the RTL is unchanged, the top's netlist is the same
 as release 1.0's, and every synthesized multiplier module is proved equal
 to its Booth form (`make check-multipliers`). The bank of release 1.1 is
-signed off (eco-b7, SIGNOFF PASS); the weight engine and the top are not
+signed off (eco-b9, SIGNOFF PASS); the weight engine and the top are not
 yet, so the table below still gives release 1.0's figures, and release
 1.0 stays buildable from its tag. The section "Release 1.1" under Status
 gives the state.
@@ -159,16 +159,21 @@ every figure names its run there.
 | Bank outline | 26,868 um^2 | 26,078 um^2 (178.2 x 146.34 um, 53.7% placed) | place-r23 |
 | Weight engine outline | 21,521 um^2 | 21,093 um^2 (183.384 x 115.02 um, 52.0%) | place-r24 |
 | Top outline | 976.59 x 163.08 um | 951.264 x 163.08 um, routed with no violation on views of eco-b7 and eco-w2 (no ECO or sign-off yet) | top-f6 |
-| Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 8,036.9 um^2, 28.8 mW | eco-b7 sign-off |
-| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,522 um^2, 33.8 mW (layout failing) | eco-w2 sign-off |
-| Bank setup, hold | +11.3 ps, +7.1 ps | +1.6 ps, +1.7 ps | eco-b7 sign-off |
+| Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 8,036.5 um^2, 28.84 mW | eco-b9 sign-off |
+| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,522 um^2, 33.8 mW (layout failing; a new layout is in its ECO) | eco-w2 sign-off |
+| Bank setup, hold | +11.3 ps, +7.1 ps | +11.0 ps, +2.2 ps (port skew 20.6 ps, clock-pin slew 23.6 ps, IR drop 0.22%) | eco-b9 sign-off |
+| Bank placed cells | not recorded | 61,912 (sign-off's count, taps and fill included) | eco-b9 sign-off |
 | Top placed cells | 15,697 (5,648 hold buffers) | 11,376 logic cells after detailed routing (1,925 hold cells; aim at most 10,000: missed) | top-f6 |
-| Bench: interval, symbol, round trip | 86, 33,092, 52 | 86, 33,092, 52 at every bank | eco-b7 sign-off |
+| Bench: interval, symbol, round trip | 86, 33,092, 52 | 86, 33,092, 52 at every bank | eco-b9 sign-off |
 
 - Closed: the recovery plan and its review (design review, section
   "Review of the recovery plan"); the synthesis with full adder cells and
   its proof; the new outlines, placed and routed; the bank of release 1.1,
-  SIGNOFF PASS on eco-b7 (29 checks) with its views in `views/`. The top's
+  SIGNOFF PASS on eco-b9 (29 checks) with its views in `views/`, made in
+  the build folder of the clean-2 chain (runs record, section "Chain from
+  a clean checkout of release 1.1"): the chain's own bank (eco-b8) missed
+  setup by 0.07 ps on the return port's path into its clock gate, and the
+  swap step now takes such a gate to its SLVT twin. The top's
   hold buffers were read to their causes: scan links (repaired last, to
   5 ps, at the tree stage and after global routing, where the flow's own
   repair had added 2,262 to the bank) and the input ports' budget, whose
@@ -177,15 +182,25 @@ every figure names its run there.
   placement), and its tie cells are shared by neighbouring loads (677 to
   94). The ECO's DRT-1231 stops are cured: the bank's ECO routes only what
   it changes and finished clean at the first attempt in both rounds.
-- Open: the weight engine fails sign-off on eco-w2 (port-register skew
-  83.6 ps against 50 ps on the output queue's registers, and setup
-  -10.7 ps on one port path into a clock gate); `port_skew.tcl` and its
-  ECO were changed for both, and the level is being laid out again. The
+- Open: the weight engine is not signed off. Eco-w2 failed on
+  port-register skew (83.6 ps against 50 ps, the output queue's registers)
+  and on setup (-10.7 ps into a clock gate). Its tree stage now balances
+  the port registers' leaves on the whole tree (`port_balance.tcl`, in
+  place of `port_skew.tcl`'s leaf moves, which had taken the tree stage's
+  setup from +20.0 to -5.3 ps), and its ECO feeds the leaves that routing
+  still leaves late past their longest extracted wire
+  (`eco_port_skew.tcl`): route-r12 read them 80 to 83 ps after the mean,
+  where the tree stage's estimates had read 35 ps, all of the difference
+  on one 95 um wire. That layout is in its two ECO rounds (runs record,
+  section "Weight engine's port registers balanced on the whole tree"). The
   cell aims for the bank, the weight engine and the top are missed after
   three attempts each and are listed in `signoff/pending` with their best
-  figures. Then: the top's layout, ECO and sign-off on the final
-  partitions, power of the whole block, one `make signoff` call from a
-  clean checkout with its time, `signoff run --release` at every level,
+  figures. One `make -j3 signoff` call from a clean checkout of 977190d
+  with an empty build folder (clean-2) ran 4 hours 1 minute and ended in
+  `signoff: FAIL`: the bank's layout missed setup by 0.07 ps and the
+  weight engine's routing was stopped once its tree was read. Then: the
+  top's layout, ECO and sign-off on the final partitions, power of the
+  whole block, one `make signoff` call from a clean checkout with its time, `signoff run --release` at every level,
   `make handoff`, `make views` and the tag `v1.1`.
 
 ## Using the repository
