@@ -229,7 +229,7 @@ RR-5  A narrower strip moves the top's pins and    Serious  Pin edges and middle
       its footprint, and the outline is a locked            locked die-area goals are maxima; the  check on the new strip)
       target.                                               new width goes into the integration
                                                             datasheet.
-RR-6  Less power is claimed with no power run,     Serious  Power is read level by level at        eco-b7 (28.8 against
+RR-6  Less power is claimed with no power run,     Serious  Power is read level by level at        eco-b9 (28.84 against
       and fewer cells need not mean less power.             sign-off with the bench's activity and 31.5 mW), eco-w2 (33.8
                                                             compared with release 1.0.             against 34.6); top not run
 RR-7  The SLVT share can rise, since a Vt swap is  Minor    The cap after every repair holds the   place-r16 (7.2% SLVT)
@@ -239,18 +239,19 @@ RR-8  The top's 5,648 hold buffers have no target  Serious  The hold slack histo
       and point to a systematic skew at the                 launch and capture latencies at the    (scan links and the input
       partition ports.                                      partition ports are read on the        budget's reference; no
                                                             successor of top-f5.                   skew at the partition ports)
-RR-9  Scan is not mentioned; chains can break or   Serious  Scan insertion is unchanged and after  shift hold: eco-b7
+RR-9  Scan is not mentioned; chains can break or   Serious  Scan insertion is unchanged and after  shift hold: eco-b9
       miss shift hold on the new layouts.                   synthesis; the multiplier modules      sign-off; scan flush on
                                                             hold no flop.                          the 1.1 layouts not run
 RR-10 Budgets, flat timing, models and the round   Serious  All are read again in make signoff on  not run
       trip of each bank are not derived again.              the 1.1 layouts.
 RR-11 ECO settings tuned on release 1.0 may not    Serious  The ECO stages run on the 1.1 routed   eco-b7 (routes only its
       suit the new databases.                               databases, and their settings are      changes), eco-w2 (swap
-                                                            reviewed against their reports.        step added after it)
+                                                            reviewed against their reports.        step added after it),
+                                                                                                   eco-b9 (clock gate swap)
 RR-12 Thousands of full adder cells may add pin    Serious  The first detailed route of the new    route-r8 (detailed routing
       access failures in detailed routing.                  bank is read for pin access by cell    ended with no violation;
                                                             master.                                not read by master)
-RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   eco-b7 (0.22%), eco-w2
+RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   eco-b9 (0.22%), eco-w2
       and can break the IR share.                           at sign-off.                           (0.30%); top not run
 RR-14 The unit rows of the cell table did not add  Minor    A row for clock gates and SRAM         specification, section
       up to the totals, and cells flatter the               wrappers was added, and area is given  "Expected cells and area"
