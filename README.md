@@ -169,7 +169,8 @@ every figure names its run there.
 - Closed: the recovery plan and its review (design review, section
   "Review of the recovery plan"); the synthesis with full adder cells and
   its proof; the new outlines, placed and routed; the bank of release 1.1,
-  SIGNOFF PASS on eco-b9 (29 checks) with its views in `views/`, made in
+  SIGNOFF PASS on eco-b9 (29 checks; its release run on 24f1830, 30
+  checks, passes too) with its views in `views/`, made in
   the build folder of the clean-2 chain (runs record, section "Chain from
   a clean checkout of release 1.1"): the chain's own bank (eco-b8) missed
   setup by 0.07 ps on the return port's path into its clock gate, and the
