@@ -160,7 +160,7 @@ every figure names its run there.
 | Weight engine outline | 21,521 um^2 | 21,093 um^2 (183.384 x 115.02 um, 52.0%) | place-r24 |
 | Top outline | 976.59 x 163.08 um | 951.264 x 163.08 um, routed with no violation on views of eco-b7 and eco-w2 (no ECO or sign-off yet) | top-f6 |
 | Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 8,036.5 um^2, 28.84 mW | eco-b9 sign-off |
-| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,522 um^2, 33.8 mW (layout failing; a new layout is in its ECO) | eco-w2 sign-off |
+| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,528.6 um^2, 33.95 mW (layout failing) | eco-w3 sign-off |
 | Bank setup, hold | +11.3 ps, +7.1 ps | +11.0 ps, +2.2 ps (port skew 20.6 ps, clock-pin slew 23.6 ps, IR drop 0.22%) | eco-b9 sign-off |
 | Bank placed cells | not recorded | 61,912 (sign-off's count, taps and fill included) | eco-b9 sign-off |
 | Top placed cells | 15,697 (5,648 hold buffers) | 11,376 logic cells after detailed routing (1,925 hold cells; aim at most 10,000: missed) | top-f6 |
@@ -188,12 +188,18 @@ every figure names its run there.
   and on setup (-10.7 ps into a clock gate). Its tree stage now balances
   the port registers' leaves on the whole tree (`port_balance.tcl`, in
   place of `port_skew.tcl`'s leaf moves, which had taken the tree stage's
-  setup from +20.0 to -5.3 ps), and its ECO feeds the leaves that routing
-  still leaves late past their longest extracted wire
+  setup from +20.0 to -5.3 ps), and its ECO, now in two rounds, feeds the
+  leaves that routing still leaves late past their longest extracted wire
   (`eco_port_skew.tcl`): route-r12 read them 80 to 83 ps after the mean,
-  where the tree stage's estimates had read 35 ps, all of the difference
-  on one 95 um wire. That layout is in its two ECO rounds (runs record,
-  section "Weight engine's port registers balanced on the whole tree"). The
+  where the tree stage's estimates had read 35 ps. Its layout eco-w3 gives
+  SIGNOFF FAIL with 26 checks passed: setup +12.0 ps, 33.95 mW, port skew
+  51.3 ps at FF (within 50 ps at SS and TT), hold -3.0 ps at FF on two
+  endpoints, one register clock pin at 156 ps against 60 ps and 13 signal
+  pins at up to 423 ps against 320 ps. The last three lie in a column of
+  `u_update` cells 45 to 80 um west of the rest of it, beside the west
+  edge of one weight SRAM; its cause is not read yet (runs record, section
+  "Weight engine's port registers balanced on the whole tree").
+  `views/sic_weight` stays at release 1.0's views until a layout passes. The
   cell aims for the bank, the weight engine and the top are missed after
   three attempts each and are listed in `signoff/pending` with their best
   figures. One `make -j3 signoff` call from a clean checkout of 977190d
@@ -201,8 +207,9 @@ every figure names its run there.
   `signoff: FAIL`: the bank's layout missed setup by 0.07 ps and the
   weight engine's routing was stopped once its tree was read. Then: the
   top's layout, ECO and sign-off on the final partitions, power of the
-  whole block, one `make signoff` call from a clean checkout with its time, `signoff run --release` at every level,
-  `make handoff`, `make views` and the tag `v1.1`.
+  whole block, one `make signoff` call from a clean checkout with its
+  time, `signoff run --release` at every level, `make handoff`, `make
+  views` and the tag `v1.1`.
 
 ## Using the repository
 
