@@ -230,7 +230,7 @@ RR-5  A narrower strip moves the top's pins and    Serious  Pin edges and middle
       target.                                               new width goes into the integration
                                                             datasheet.
 RR-6  Less power is claimed with no power run,     Serious  Power is read level by level at        eco-b9 (28.84 against
-      and fewer cells need not mean less power.             sign-off with the bench's activity and 31.5 mW), eco-w2 (33.8
+      and fewer cells need not mean less power.             sign-off with the bench's activity and 31.5 mW), eco-w3 (33.95
                                                             compared with release 1.0.             against 34.6); top not run
 RR-7  The SLVT share can rise, since a Vt swap is  Minor    The cap after every repair holds the   place-r16 (7.2% SLVT)
       the repair's main lever on adder paths.               share at 24%; counts are read at
@@ -251,7 +251,7 @@ RR-11 ECO settings tuned on release 1.0 may not    Serious  The ECO stages run o
 RR-12 Thousands of full adder cells may add pin    Serious  The first detailed route of the new    route-r8 (detailed routing
       access failures in detailed routing.                  bank is read for pin access by cell    ended with no violation;
                                                             master.                                not read by master)
-RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   eco-b9 (0.22%), eco-w2
+RR-13 Narrower partitions raise power density      Minor    Static IR drop is read on each level   eco-b9 (0.22%), eco-w3
       and can break the IR share.                           at sign-off.                           (0.30%); top not run
 RR-14 The unit rows of the cell table did not add  Minor    A row for clock gates and SRAM         specification, section
       up to the totals, and cells flatter the               wrappers was added, and area is given  "Expected cells and area"
