@@ -187,8 +187,7 @@ steps in order.
    ``s = S >>> 9``.
 
 3. If s < 0, the update is a RESTART. The bank writes P = D I for the context
-   and returns pi of step 1 with R = 0, and steps 4 to 8 are left out. The
-   bank's update counter (step 8) still advances.
+   and returns pi of step 1 with R = 0, and steps 4 to 8 are left out.
 
 4. ``den = min(L + s, 2^32 - 1)`` and ``R = recip(den)`` (section 2.3).
 
@@ -214,17 +213,23 @@ steps in order.
    ``Re(Q) = Re(G_i)*Re(pi_j) + Im(G_i)*Im(pi_j)`` and
    ``Im(Q) = Im(G_i)*Re(pi_j) - Re(G_i)*Im(pi_j)``. A diagonal entry uses the
    real part only. For each part, ``E = (P_ij << 18) - Q_ij`` and
-   ``new = (E + (dither(n, m) << 2)) >>> 18``. Off-diagonal parts take
+   ``new = (E + (dither(t, m) << 2)) >>> 18``. Off-diagonal parts take
    ``sat16(new)``, and diagonal entries are clamped to [1, 32767].
 
-The dither is ``dither(n, m) = bitrev16(n mod 2^16) XOR ((m * 40503) mod
-2^16)``. Here n is the bank's update counter, which counts the UPDATE
-operations that the bank has started since the core reset, RESTART updates
-included, so that the first update uses n = 0. The counter steps at the
-update's write-back of P, which is the same count because the updates of one
-bank never overlap. A readout does not advance it.
-The dither spreads the rounding of step 8 evenly over one LSB, so small
-entries can still grow over many updates.
+The dither of an update with tag t (interface specification, section "Tags
+and TLAST") is
+
+    ``dither(t, m) = (floor(2048 * (16 p + bitrev4(y)) / 3) + m * 40503) mod 2^16``
+
+where p = t[2:0] is the subcarrier pair, y = t[16:13] the symbol number and
+bitrev4 reverses the order of the four bits of y. A context is updated once
+for each pair of each symbol, so in any stream order its six updates of a
+symbol take dithers 1/6 LSB apart, and the symbol number moves the six by
+1/96 LSB from one symbol to the next in bit-reversed order. Over 16 symbols
+its 96 updates take 96 dithers evenly spaced over one LSB, so the rounding of
+step 8 has no bias and small entries can still grow over many updates. The
+term in m shifts the whole set modulo one LSB, which keeps its spacing, and
+decorrelates the parts of one update.
 
 The bank returns pi (step 1) and R (step 4, or 0 for a RESTART) to the weight
 engine. Steps 5 to 8 run while the weight engine works, and the new P is
@@ -260,16 +265,14 @@ if the echoed fresh flag is set.
 
     ``U_j = sat24((R * conj(e_j)) >>> 24)``
 
-    ``w_ji = sat16(w_ji + ((pi_i * U_j + (dither(n, m) << 3)) >>> 19))``,
+    ``w_ji = sat16(w_ji + ((pi_i * U_j + (dither(t, m) << 3)) >>> 19))``,
     with pi_i * U_j a complex product
 
 Every sum is exact, and each part is rounded and saturated alone. The dither is
-the function of section 2.2. Here n is the weight engine's update counter,
-which counts the gains that the weight engine has processed since the core
-reset, RESTART updates included (the first uses n = 0). It steps after the
-last beat of an update is queued. m = 16j + 2i for the real part and
-16j + 2i + 1 for the imaginary part. With R = 0 (a RESTART) every U_j is 0, and because the dither term is
-below 2^19, w is unchanged. It is still written back and sent.
+the function of section 2.2, with t the tag of the update and m = 16j + 2i for
+the real part and 16j + 2i + 1 for the imaginary part. With R = 0 (a RESTART)
+every U_j is 0, and because the dither term is below 2^19, w is unchanged. It
+is still written back and sent.
 Every update sends its new weights on ``m_wgt`` as four beats.
 
 Storage packing
@@ -344,8 +347,9 @@ engine. The table below lists their fields.
 =========== ================================================================= =====
 Bus         Fields (bits)                                                     Total
 =========== ================================================================= =====
-``iss_*``   valid (1), op (2: 0 UPDATE, 1 READ_P), bank (2), bank context     300
-            (6), fresh (1), lambda (16), pinit (16), x (256)
+``iss_*``   valid (1), op (2: 0 UPDATE, 1 READ_P), bank (2), bank context     307
+            (6), fresh (1), lambda (16), pinit (16), symbol (4), pair (3),
+            x (256)
 ``ret_*``   valid (1), op (2: 0 GAIN, 1 P beat), ctx (8), fresh (1, echoed),  302
             beat (2), data (288)
 ``wiss_*``  valid (1), op (2: 0 UPDATE, 1 READ_W, 2 DROP_OBS), ctx (8),       268
@@ -355,7 +359,9 @@ Bus         Fields (bits)                                                     To
 For a GAIN, ``ret_data`` holds pi_i at [32i+31:32i] (I low) and R at
 [287:256]. For a P beat it holds one quarter at [255:0], with [287:256] = 0.
 Lambda and D travel with every operation, so an update uses the values that
-applied at its issue, and no configuration wire enters a bank.
+applied at its issue, and no configuration wire enters a bank. The symbol
+number and subcarrier pair of the update's tag travel with it for the dither
+of P (section 2.2).
 
 Each bank has two straps that the top ties. ``bank_id[1:0]`` is compared with
 the bank field of the issue, and ``far`` is 1 on ``u_bank0`` and ``u_bank3``.
@@ -1393,6 +1399,10 @@ beats into a snapshot buffer        each quarter                         of P.
 Dithered rounding of the weight     rounding to nearest                  Increments below half an LSB were lost, so the
 update (section 2.4)                                                     weights stopped short of a new leakage channel
                                                                          under one-layer traffic.
+Dither of both updates from the     none                                 A count of all updates gave each context a
+update's symbol number and                                               fixed part of the LSB in the interface's stream
+subcarrier pair (section 2.2)                                            order, and the weights settled tens of LSB away
+                                                                         from the channel.
 Own multipliers for the error pass  two multipliers shared by both       Passes of different updates never compete for a
 and the update pass, each forming   passes in 33 product slots           multiplier. The quarters 4 cycles apart leave
 one complex product a cycle, with                                        one complex product a cycle in each pass, and

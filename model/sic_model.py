@@ -64,24 +64,24 @@ def clz32(value):
     return 32 - value.bit_length()
 
 
-def bitrev16(value):
-    result = 0
-    for bit in range(16):
-        if value >> bit & 1:
-            result |= 1 << (15 - bit)
-    return result
-
-
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-BITREV16 = [bitrev16(n) for n in range(1 << 16)]
+def bitrev4(value):
+    return sum(((value >> bit) & 1) << (3 - bit) for bit in range(4))
 
 
-def dither(n, m):
-    return BITREV16[n & 0xFFFF] ^ ((m * DITHER_STEP) & 0xFFFF)
+def dither(tag, m):
+    """Dither of part m of an update from its 17-bit tag: the subcarrier pair
+    places the six updates of a symbol 1/6 LSB apart, the bit-reversed symbol
+    number moves them by 1/96 LSB from symbol to symbol, and m shifts the
+    whole set modulo one LSB."""
+    pair = tag & 7
+    symbol = (tag >> 13) & 15
+    base = (2048 * (16 * pair + bitrev4(symbol))) // 3
+    return (base + m * DITHER_STEP) & 0xFFFF
 
 
 # ------------------------------------------------------------
@@ -145,11 +145,11 @@ class BankResult:
         self.c = c
 
 
-def bank_update(p, x, lam, pinit, n):
+def bank_update(p, x, lam, pinit, tag):
     """One UPDATE of a context: returns (new P, BankResult).
 
     p: upper-triangle dict, x: list of 8 (re, im), lam: L raw,
-    pinit: D raw, n: the bank's update counter.
+    pinit: D raw, tag: the update's 17-bit tag.
     """
     # pi = P x
     pi = []
@@ -207,14 +207,14 @@ def bank_update(p, x, lam, pinit, n):
         old_re, old_im = p[(i, j)]
         q_re = gr * pr + gm * pm
         e_re = (old_re << 18) - q_re
-        new_re = (e_re + (dither(n, m) << 2)) >> 18
+        new_re = (e_re + (dither(tag, m) << 2)) >> 18
         m += 1
         if i == j:
             new_p[(i, j)] = (clamp(new_re, 1, 32767), 0)
             continue
         q_im = gm * pr - gr * pm
         e_im = (old_im << 18) - q_im
-        new_im = (e_im + (dither(n, m) << 2)) >> 18
+        new_im = (e_im + (dither(tag, m) << 2)) >> 18
         m += 1
         new_p[(i, j)] = (sat16(new_re), sat16(new_im))
 
@@ -242,8 +242,8 @@ def weight_error(w, x, d):
     return errors
 
 
-def weight_update(w, errors, pi, r, n):
-    """New w with dithered rounding; n is the weight engine's update counter."""
+def weight_update(w, errors, pi, r, tag):
+    """New w with dithered rounding; tag is the update's 17-bit tag."""
     new_w = []
     for chain in range(CHAINS):
         er, em = errors[chain]
@@ -254,8 +254,8 @@ def weight_update(w, errors, pi, r, n):
             pr, pm = pi[i]
             wr, wm = w[chain][i]
             m = 2 * (TAPS * chain + i)
-            taps.append((sat16(wr + ((pr * ur - pm * um + (dither(n, m) << 3)) >> 19)),
-                         sat16(wm + ((pr * um + pm * ur + (dither(n, m + 1) << 3)) >> 19))))
+            taps.append((sat16(wr + ((pr * ur - pm * um + (dither(tag, m) << 3)) >> 19)),
+                         sat16(wm + ((pr * um + pm * ur + (dither(tag, m + 1) << 3)) >> 19))))
         new_w.append(taps)
     return new_w
 
@@ -368,8 +368,6 @@ class SicModel:
         self.subband_shadow = [SUBBAND_RESET, SUBBAND_RESET]
         self.subband_active = [SUBBAND_RESET, SUBBAND_RESET]
         self.valid = [False] * CONTEXTS
-        self.bank_count = [0] * BANKS
-        self.weight_count = 0
         self.reg_queue = []
         self.obs_queue = []
         self.drop_reg = True
@@ -459,14 +457,11 @@ class SicModel:
             self.handled.append(("consume", reg.tag))
             return
         self.handled.append(("update", reg.tag))
-        self.update(ctx, reg.data, obs.data, lam)
+        self.update(ctx, reg.data, obs.data, lam, reg.tag)
 
-    def update(self, ctx, x, d, lam):
+    def update(self, ctx, x, d, lam, tag):
         fresh = not self.valid[ctx]
         self.valid[ctx] = True
-        bank = ctx & 3
-        n = self.bank_count[bank]
-        self.bank_count[bank] += 1
 
         if fresh:
             p = initial_p(self.pinit)
@@ -476,9 +471,8 @@ class SicModel:
             w = self.w_store[ctx]
 
         errors = weight_error(w, x, d)
-        new_p, result = bank_update(p, x, lam, self.pinit, n)
-        new_w = weight_update(w, errors, result.pi, result.r, self.weight_count)
-        self.weight_count += 1
+        new_p, result = bank_update(p, x, lam, self.pinit, tag)
+        new_w = weight_update(w, errors, result.pi, result.r, tag)
         self.p_store[ctx] = new_p
         self.w_store[ctx] = new_w
         self.beats.extend(weight_beats(ctx, new_w))

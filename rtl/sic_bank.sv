@@ -23,6 +23,8 @@ module sic_bank (
   input  logic         iss_in_fresh,
   input  logic [15:0]  iss_in_lambda,
   input  logic [15:0]  iss_in_pinit,
+  input  logic [3:0]   iss_in_symbol,
+  input  logic [2:0]   iss_in_pair,
   input  logic [255:0] iss_in_x,
 
   // Issue bus to the outer bank
@@ -33,6 +35,8 @@ module sic_bank (
   output logic         iss_out_fresh,
   output logic [15:0]  iss_out_lambda,
   output logic [15:0]  iss_out_pinit,
+  output logic [3:0]   iss_out_symbol,
+  output logic [2:0]   iss_out_pair,
   output logic [255:0] iss_out_x,
 
   // Return bus from the outer bank
@@ -96,6 +100,8 @@ module sic_bank (
   logic         issue_fresh_q;
   logic [15:0]  issue_lambda_q;
   logic [15:0]  issue_pinit_q;
+  logic [3:0]   issue_symbol_q;
+  logic [2:0]   issue_pair_q;
   logic [255:0] issue_x_q;
 
   always_ff @(posedge clk) begin
@@ -113,6 +119,8 @@ module sic_bank (
     issue_fresh_q  <= iss_in_fresh;
     issue_lambda_q <= iss_in_lambda;
     issue_pinit_q  <= iss_in_pinit;
+    issue_symbol_q <= iss_in_symbol;
+    issue_pair_q   <= iss_in_pair;
     issue_x_q      <= iss_in_x;
   end
 
@@ -147,6 +155,8 @@ module sic_bank (
     iss_out_fresh  <= iss_in_fresh;
     iss_out_lambda <= iss_in_lambda;
     iss_out_pinit  <= iss_in_pinit;
+    iss_out_symbol <= iss_in_symbol;
+    iss_out_pair   <= iss_in_pair;
     iss_out_x      <= iss_in_x;
   end
 
@@ -167,6 +177,8 @@ module sic_bank (
   logic         operation_fresh_q;
   logic [15:0]  operation_lambda_q;
   logic [15:0]  operation_pinit_q;
+  logic [3:0]   operation_symbol_q;
+  logic [2:0]   operation_pair_q;
   logic [255:0] operation_x_q;
 
   sic_clock_gate u_operation_gate (
@@ -182,6 +194,8 @@ module sic_bank (
     operation_fresh_q  <= issue_fresh_q;
     operation_lambda_q <= issue_lambda_q;
     operation_pinit_q  <= issue_pinit_q;
+    operation_symbol_q <= issue_symbol_q;
+    operation_pair_q   <= issue_pair_q;
     operation_x_q      <= issue_x_q;
   end
 
@@ -239,6 +253,8 @@ module sic_bank (
     .op_fresh     (operation_fresh_q),
     .op_lambda    (operation_lambda_q),
     .op_pinit     (operation_pinit_q),
+    .op_symbol    (operation_symbol_q),
+    .op_pair      (operation_pair_q),
     .op_x         (operation_x_q),
     .result_valid (result_valid),
     .result_op    (result_op),

@@ -118,8 +118,8 @@ module sic_bank_cmac #(
       b_im_q <= pi_operand[31:16];
     end
     old_f_q       <= p_operand;
-    dither_re_f_q <= dither_seed ^ DITHER_STEP[component];
-    dither_im_f_q <= dither_seed ^ DITHER_STEP[{1'b0, component} + 7'd1];
+    dither_re_f_q <= dither_seed + DITHER_STEP[component];
+    dither_im_f_q <= dither_seed + DITHER_STEP[{1'b0, component} + 7'd1];
     mode_f_q      <= mode;
     use_c_f_q     <= use_c;
     conj_f_q      <= conj;

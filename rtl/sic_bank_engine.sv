@@ -20,6 +20,8 @@ module sic_bank_engine (
   input  logic         op_fresh,
   input  logic [15:0]  op_lambda,
   input  logic [15:0]  op_pinit,
+  input  logic [3:0]   op_symbol,
+  input  logic [2:0]   op_pair,
   input  logic [255:0] op_x,
 
   // Result
@@ -427,29 +429,16 @@ module sic_bank_engine (
 
   logic [5:0]  bctx_q;
   logic        fresh_q;
-  logic [15:0] update_count_q;
   logic [15:0] dither_seed;
 
+  // The dither base comes from the symbol number and subcarrier pair of the
+  // update's tag, so that each context's own updates spread their rounding
+  // evenly over one LSB in any stream order.
   always_ff @(posedge clk) begin
     if (load_p) begin
-      bctx_q  <= op_bctx;
-      fresh_q <= op_fresh;
-    end
-  end
-
-  // The dither counter n counts started updates; it steps at the write,
-  // after the last use of the value of this update.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_count_q <= 16'd0;
-    end else if (write_p) begin
-      update_count_q <= update_count_q + 16'd1;
-    end
-  end
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      dither_seed[bit_index] = update_count_q[15 - bit_index];
+      bctx_q      <= op_bctx;
+      fresh_q     <= op_fresh;
+      dither_seed <= sic_pkg::dither_base(op_symbol, op_pair);
     end
   end
 

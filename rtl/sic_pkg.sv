@@ -52,6 +52,29 @@ package sic_pkg;
   parameter int FORBID_WRITE_DELTA = ROUND_TRIP + W_WRITE - W_ERR_READ;
 
   // ------------------------------------------------------------
+  // Dither of the P and w updates
+  // ------------------------------------------------------------
+
+  // An update's dither starts from the symbol number and subcarrier pair of
+  // its tag: base = floor(2048 * (16 * pair + bitrev4(symbol)) / 3) modulo
+  // 2^16, a table of 128 entries indexed by {pair, bitrev4(symbol)}.
+  typedef logic [127:0][15:0] dither_bases_t;
+
+  function automatic dither_bases_t build_dither_bases();
+    dither_bases_t bases;
+    for (int index = 0; index < 128; index++) begin
+      bases[index] = 16'((2048 * index) / 3);
+    end
+    return bases;
+  endfunction
+
+  localparam dither_bases_t DITHER_BASES = build_dither_bases();
+
+  function automatic logic [15:0] dither_base(input logic [3:0] symbol, input logic [2:0] pair);
+    return DITHER_BASES[{pair, symbol[0], symbol[1], symbol[2], symbol[3]}];
+  endfunction
+
+  // ------------------------------------------------------------
   // Register file
   // ------------------------------------------------------------
 

@@ -205,6 +205,8 @@ module sic_top (
   logic         iss_fresh;
   logic [15:0]  iss_lambda;
   logic [15:0]  iss_pinit;
+  logic [3:0]   iss_symbol;
+  logic [2:0]   iss_pair;
   logic [255:0] iss_x;
   logic         wiss_valid;
   logic [1:0]   wiss_op;
@@ -244,6 +246,8 @@ module sic_top (
     .iss_fresh       (iss_fresh),
     .iss_lambda      (iss_lambda),
     .iss_pinit       (iss_pinit),
+    .iss_symbol      (iss_symbol),
+    .iss_pair        (iss_pair),
     .iss_x           (iss_x),
     .wiss_valid      (wiss_valid),
     .wiss_op         (wiss_op),
@@ -279,6 +283,8 @@ module sic_top (
   logic         west_fresh;
   logic [15:0]  west_lambda;
   logic [15:0]  west_pinit;
+  logic [3:0]   west_symbol;
+  logic [2:0]   west_pair;
   logic [255:0] west_x;
 
   logic         west_far_valid;
@@ -311,6 +317,8 @@ module sic_top (
     .iss_in_fresh   (iss_fresh),
     .iss_in_lambda  (iss_lambda),
     .iss_in_pinit   (iss_pinit),
+    .iss_in_symbol  (iss_symbol),
+    .iss_in_pair    (iss_pair),
     .iss_in_x       (iss_x),
     .iss_out_valid  (west_valid),
     .iss_out_op     (west_op),
@@ -319,6 +327,8 @@ module sic_top (
     .iss_out_fresh  (west_fresh),
     .iss_out_lambda (west_lambda),
     .iss_out_pinit  (west_pinit),
+    .iss_out_symbol (west_symbol),
+    .iss_out_pair   (west_pair),
     .iss_out_x      (west_x),
     .ret_in_valid   (west_far_valid),
     .ret_in_op      (west_far_op),
@@ -350,6 +360,8 @@ module sic_top (
     .iss_in_fresh   (west_fresh),
     .iss_in_lambda  (west_lambda),
     .iss_in_pinit   (west_pinit),
+    .iss_in_symbol  (west_symbol),
+    .iss_in_pair    (west_pair),
     .iss_in_x       (west_x),
     .iss_out_valid  (),
     .iss_out_op     (),
@@ -358,6 +370,8 @@ module sic_top (
     .iss_out_fresh  (),
     .iss_out_lambda (),
     .iss_out_pinit  (),
+    .iss_out_symbol (),
+    .iss_out_pair   (),
     .iss_out_x      (),
     .ret_in_valid   (1'b0),
     .ret_in_op      (2'd0),
@@ -384,6 +398,8 @@ module sic_top (
   logic         east_fresh;
   logic [15:0]  east_lambda;
   logic [15:0]  east_pinit;
+  logic [3:0]   east_symbol;
+  logic [2:0]   east_pair;
   logic [255:0] east_x;
 
   logic         east_far_valid;
@@ -416,6 +432,8 @@ module sic_top (
     .iss_in_fresh   (iss_fresh),
     .iss_in_lambda  (iss_lambda),
     .iss_in_pinit   (iss_pinit),
+    .iss_in_symbol  (iss_symbol),
+    .iss_in_pair    (iss_pair),
     .iss_in_x       (iss_x),
     .iss_out_valid  (east_valid),
     .iss_out_op     (east_op),
@@ -424,6 +442,8 @@ module sic_top (
     .iss_out_fresh  (east_fresh),
     .iss_out_lambda (east_lambda),
     .iss_out_pinit  (east_pinit),
+    .iss_out_symbol (east_symbol),
+    .iss_out_pair   (east_pair),
     .iss_out_x      (east_x),
     .ret_in_valid   (east_far_valid),
     .ret_in_op      (east_far_op),
@@ -455,6 +475,8 @@ module sic_top (
     .iss_in_fresh   (east_fresh),
     .iss_in_lambda  (east_lambda),
     .iss_in_pinit   (east_pinit),
+    .iss_in_symbol  (east_symbol),
+    .iss_in_pair    (east_pair),
     .iss_in_x       (east_x),
     .iss_out_valid  (),
     .iss_out_op     (),
@@ -463,6 +485,8 @@ module sic_top (
     .iss_out_fresh  (),
     .iss_out_lambda (),
     .iss_out_pinit  (),
+    .iss_out_symbol (),
+    .iss_out_pair   (),
     .iss_out_x      (),
     .ret_in_valid   (1'b0),
     .ret_in_op      (2'd0),

@@ -43,6 +43,8 @@ module sic_top_issue
   output logic         iss_fresh,
   output logic [15:0]  iss_lambda,
   output logic [15:0]  iss_pinit,
+  output logic [3:0]   iss_symbol,
+  output logic [2:0]   iss_pair,
   output logic [255:0] iss_x,
   output logic         wiss_valid,
   output logic [1:0]   wiss_op,
@@ -396,6 +398,8 @@ module sic_top_issue
   logic         fresh_q;
   logic [15:0]  lambda_issue_q;
   logic [15:0]  pinit_issue_q;
+  logic [3:0]   symbol_q;
+  logic [2:0]   pair_q;
   logic [255:0] x_q;
   logic         bank_go;
   logic         bank_go_east;
@@ -423,6 +427,8 @@ module sic_top_issue
     fresh_q        <= readout_go ? readout_fresh : eval_fresh;
     lambda_issue_q <= lambda_q;
     pinit_issue_q  <= pinit;
+    symbol_q       <= head_tag[16:13];
+    pair_q         <= head_tag[2:0];
     x_q            <= head_data;
   end
 
@@ -434,6 +440,8 @@ module sic_top_issue
   assign iss_fresh      = fresh_q;
   assign iss_lambda     = lambda_issue_q;
   assign iss_pinit      = pinit_issue_q;
+  assign iss_symbol     = symbol_q;
+  assign iss_pair       = pair_q;
   assign iss_x          = x_q;
   assign wiss_valid     = weight_valid_q;
   assign wiss_op        = weight_op_q;

@@ -249,6 +249,43 @@ module sic_weight
   end
 
   // ------------------------------------------------------------
+  // Dither order, issue to gain
+  // ------------------------------------------------------------
+
+  // The symbol number and subcarrier pair of each update's tag wait here
+  // from its issue to its gain. Gains return in issue order, and a bank
+  // takes its next operation only after its gain has left, so at most four
+  // updates (one in each bank) wait.
+  logic [6:0] order_q [4];
+  logic [1:0] order_write_q;
+  logic [1:0] order_read_q;
+  logic [3:0] gain_symbol_q;
+  logic [2:0] gain_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      order_write_q <= 2'd0;
+      order_read_q  <= 2'd0;
+    end else begin
+      if (issue_update) begin
+        order_write_q <= order_write_q + 2'd1;
+      end
+      if (gain_start) begin
+        order_read_q <= order_read_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_update) begin
+      order_q[order_write_q] <= {obs_head_tag[16:13], obs_head_tag[2:0]};
+    end
+    if (gain_start) begin
+      {gain_symbol_q, gain_pair_q} <= order_q[order_read_q];
+    end
+  end
+
+  // ------------------------------------------------------------
   // Weight SRAM ports
   // ------------------------------------------------------------
 
@@ -348,6 +385,8 @@ module sic_weight
     .gain_context    (return_context_q),
     .gain            (return_data_q[255:0]),
     .reciprocal      (return_data_q[287:256]),
+    .gain_symbol     (gain_symbol_q),
+    .gain_pair       (gain_pair_q),
     .error           (error_delayed),
     .weights         (weight_read),
     .read_request    (update_read),

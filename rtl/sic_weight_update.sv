@@ -13,6 +13,8 @@ module sic_weight_update (
   input  logic [7:0]   gain_context,
   input  logic [255:0] gain,
   input  logic [31:0]  reciprocal,
+  input  logic [3:0]   gain_symbol,
+  input  logic [2:0]   gain_pair,
   input  logic [63:0]  error,
   input  logic [511:0] weights,
 
@@ -298,45 +300,35 @@ module sic_weight_update (
   end
 
   // ------------------------------------------------------------
-  // Dither from the update counter
+  // Dither from the update's tag
   // ------------------------------------------------------------
 
-  // The counter advances after the last beat, so it holds n for the whole pass.
-  logic [15:0] update_count_q;
-  logic [15:0] count_reversed;
+  // The base of a pass is taken from the symbol number and subcarrier pair
+  // of its tag one cycle before its first product, while the gain register
+  // still holds them, and serves every tap of the pass. The dither and the
+  // old tap are registered beside the combine stage, so that the dithered
+  // add starts at registers.
+  logic [15:0] pass_base_q;
   logic [15:0] dither_step [32];
-  logic        last_beat;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_count_q <= 16'd0;
-    end else if (last_beat) begin
-      update_count_q <= update_count_q + 16'd1;
-    end
-  end
-
-  // The dither and the old tap of a pass are registered beside the combine
-  // stage, from the counter value that the combine cycle sees, so that the
-  // dithered add starts at registers.
-  logic [15:0] count_next;
   logic [15:0] dither_real_q;
   logic [15:0] dither_imag_q;
   logic [31:0] old_tap_q;
 
-  assign count_next = !rst_n ? 16'd0 : update_count_q + {15'd0, last_beat};
+  always_ff @(posedge clk) begin
+    if (operand_valid_q && (operand_tap_q == 4'd0)) begin
+      pass_base_q <= sic_pkg::dither_base(gain_symbol, gain_pair);
+    end
+  end
 
   always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      count_reversed[b] = count_next[15-b];
-    end
     for (int m = 0; m < 32; m++) begin
       dither_step[m] = 16'(m * 40503);
     end
   end
 
   always_ff @(posedge clk) begin
-    dither_real_q <= count_reversed ^ dither_step[{product_tap_q, 1'b0}];
-    dither_imag_q <= count_reversed ^ dither_step[{product_tap_q, 1'b1}];
+    dither_real_q <= pass_base_q + dither_step[{product_tap_q, 1'b0}];
+    dither_imag_q <= pass_base_q + dither_step[{product_tap_q, 1'b1}];
     old_tap_q     <= old_load ? weights[product_tap_q[3:2]*128 +: 32]
                               : old_q[product_tap_q[1:0]*32 +: 32];
   end
@@ -398,14 +390,7 @@ module sic_weight_update (
     end
   end
 
-  logic [1:0] push_quarter_q;
-
-  always_ff @(posedge clk) begin
-    push_quarter_q <= combine_tap_q[3:2];
-  end
-
-  assign last_beat = push && (push_quarter_q == 2'd3);
-  assign update    = new_q;
+  assign update = new_q;
 
   // ------------------------------------------------------------
   // SRAM request contexts
