@@ -161,10 +161,19 @@ DR-13)                 cycle.
 Own multipliers for    The error pass of one update and the     none found  no shared multiplier,  workload
 the two weight-engine  update pass of an earlier one fall in                spacing stays 17
 passes (changes DR-14) the same cycles at the 17-cycle spacing.
-Dithered rounding of   Under one-layer traffic, weight          Serious     dither as for P, with  leakage_step
-the weight update      increments below half an LSB were lost,              the weight engine's
-                       so the weights stopped short after a                 own update counter
+Dithered rounding of   Under one-layer traffic, weight          Serious     dither as for P        leakage_step
+the weight update      increments below half an LSB were lost,
+                       so the weights stopped short after a
                        step of the leakage.
+Dither of both updates In the interface's order a context's     Serious     dither from the pair   interleaved (w within
+from the update's tag  updates are 4 apart in the weight                    and symbol number of   its limit of the
+                       engine's count of gains and 6B apart                 the tag, 96 values     channel), convergence
+                       from symbol to symbol in a bank's count              evenly spaced over     check in the
+                       (B RBs in the bank), so a count-based                16 symbols             interface's order
+                       dither gave each context a fixed part of
+                       the LSB. The weights settled tens of LSB
+                       from the channel, and P restarted more
+                       often with eight contexts in a bank.
 Symbols 8 apart count  With both streams dropped instead,       Serious     alignment returns      oos_mismatch, with a
 the regressors as      streams 8 symbols apart stay 8 apart and             within 8 symbols       slip of 8 symbols
 older                  no weight is written again.

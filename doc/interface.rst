@@ -136,6 +136,11 @@ Bits       Field
 TLAST marks the last item of a symbol on each input stream. Its item is an
 ordinary item in every other respect.
 
+The subcarrier pair and the symbol number also set the rounding dither of the
+update (specification, section 2.2). A source that does not advance the symbol
+number every symbol still gets correct results, but a context then sees only
+six dither values, and its rounding keeps a bias of up to 1/12 LSB.
+
 Weight packets
 --------------
 
