@@ -114,6 +114,13 @@ on top-f1 (setup -23.3 ps from ``s_obs_tvalid`` into ``u_weight``) and flat
 timing (-61.8 ps at SS). Offset A at the ports grows from 4 to 5 cycles, and
 the round trip stays 52 cycles for every bank.
 
+Commit a10d9d4 takes the dither of both updates from the update's tag
+(section 2.2) after the freeze, and adds the symbol number and subcarrier pair
+to the issue bus. The reason is the convergence check run in the interface's
+stream order, which missed 9 of its figures with a dither from update counts
+(design review, row "Dither of both updates from the update's tag"). The
+schedule, the latency and the throughput are unchanged.
+
 Release 1.0 is the design of commit ccacacf. On that commit ``make
 signoff``, from a clean checkout and an empty build folder, made the three
 levels and gave SIGNOFF PASS at each, with flat timing over the three final
