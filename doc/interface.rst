@@ -241,10 +241,10 @@ A transfer has a setup phase and an access phase. In the access phase
 acknowledge has returned. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz a
 transfer takes 5 ``pclk`` cycles, the setup cycle and an access phase with 3
 wait states. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
-which ``apb_pready`` is 1. A master must wait for ``apb_pready`` and not count
-cycles. Between transfers ``apb_prdata`` holds the data of the last completed
-transfer, and it reads 0 after the APB reset until the first transfer
-completes.
+which ``apb_pready`` is 1. A write completes with ``apb_prdata`` = 0. A master
+must wait for ``apb_pready`` and not count cycles. Between transfers
+``apb_prdata`` holds the data of the last completed transfer, and it reads 0
+after either reset until the next transfer completes.
 
 A transfer starts on ``apb_psel`` alone, and ``apb_penable`` is not read.
 A write takes effect in the core before ``apb_pready`` rises, and a read
@@ -349,9 +349,10 @@ APB access while ``rst_n`` is asserted        Completes in 2 cycles with PSLVERR
                                               has no effect. A transfer under way when ``rst_n`` falls either
                                               completes normally or completes with PSLVERR = 1, and the
                                               registers end at their reset values in both cases.
-APB access while ``presetn`` is asserted      ``apb_pready`` stays 0. A transfer under way when ``presetn``
-                                              falls is abandoned, and a write in it takes effect once or
-                                              not at all.
+APB access while ``presetn`` is asserted      ``apb_pready`` is 0 from the ``pclk`` edge that section 8
+                                              gives. A transfer under way when ``presetn`` falls may
+                                              complete normally before that edge, and is otherwise
+                                              abandoned. A write in it takes effect once or not at all.
 ============================================= ===========================================================
 
 Resets at the ports
@@ -368,21 +369,25 @@ Port group                   While ``rst_n`` is asserted                While ``
 ``s_obs_tready``
 ``m_wgt_tvalid``             0 from the cycle in which ``rst_n`` falls, unchanged
                              and a packet under way ends without TLAST
-APB                          transfers complete in 2 cycles with        ``apb_pready`` = 0
-                             PSLVERR = 1
+APB                          transfers complete in 2 cycles with        ``apb_pready`` = 0 from the third ``pclk``
+                             PSLVERR = 1                                edge after ``presetn`` falls (the fourth
+                                                                        if the synchronizer's first flop goes
+                                                                        metastable)
 ============================ ========================================== ==========================================
 
 No stream handshake completes while ``rst_n`` is asserted, because the
 handshake outputs are gated by the reset pin itself.
 
-After ``rst_n`` rises, both TREADY outputs stay 0 for a few cycles while the
-release passes the core's synchronizer. A source that holds TVALID from the
-first cycle after the reset is accepted as soon as TREADY rises. The items up to
-and including each stream's next TLAST are dropped, and updates start only
-when software has programmed a subband and a TLAST item has applied it.
-``m_wgt_tvalid`` stays 0 until the first update after the reset. APB transfers
-keep completing with PSLVERR = 1 until the release is seen in ``pclk``, 2 or 3
-``pclk`` cycles after ``rst_n`` rises, and ``STATUS[0]`` then reads 1.
+After ``rst_n`` rises, both TREADY outputs stay 0 while the release passes the
+core's synchronizer, and rise at the fourth ``clk`` edge after ``rst_n`` rises
+(the fifth if the synchronizer's first flop goes metastable). A source that
+holds TVALID from the first cycle after the reset is accepted as soon as TREADY
+rises. The items up to and including each stream's next TLAST are dropped, and
+updates start only when software has programmed a subband and a TLAST item has
+applied it. ``m_wgt_tvalid`` stays 0 until the first update after the reset.
+APB transfers keep completing with PSLVERR = 1 until the release is seen in
+``pclk``, 2 or 3 ``pclk`` cycles after ``rst_n`` rises, and ``STATUS[0]`` then
+reads 1.
 
 After ``presetn`` rises, a transfer whose setup phase falls in the first cycle
 is held in wait states until the APB logic has left reset, and it is then

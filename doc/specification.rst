@@ -634,9 +634,14 @@ Figure                               Meaning                                    
                                      ascending order
 ==================================== ================================================= ========== ========
 
-The measured symbol is 15 cycles longer than the 33,077 computed above, and
-the ascending case takes about 454 cycles for each RB against the 447 of the
-interface specification (section 3).
+When every item is offered without a gap and the sink never stalls, a symbol
+takes exactly the 33,077 cycles computed above, and the 72 ascending updates
+take 5,435 cycles, which is 447 cycles for each RB as in the interface
+specification (section 3). The bench prints 15 cycles more in both runs
+because it counts from the handshake of the first regressor after its
+preamble, the TLAST pair that the block drops after a reset. The observation
+of that pair is dropped by a DROP_OBS issue, and the first update issues 17
+cycles after it, which is 20 cycles after its own handshake instead of A = 5.
 
 The issue cycle is not visible at the ports under load, so the two round-trip
 figures come from the round-trip monitors (``RT_BANKb``), which the bench reads

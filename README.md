@@ -59,7 +59,7 @@ before it.
 | Flat timing over the hierarchy | passes | passes: func setup +12.7 ps at SS, func hold +7.0 ps at FF, shift setup +145.2 ps, shift hold +10.3 ps; every loaded driver annotated | `make flat-timing` in clean-1 |
 | Placed WNS at SS, func | at least -50 ps | bank -4.9 ps, weight engine -2.3 ps | place-r15, place-r14 |
 | Update interval per bank | at most 90 cycles | 86 | bench workload |
-| One symbol of 1536 updates | at most 35,700 cycles | 33,092 | bench workload |
+| One symbol of 1536 updates | at most 35,700 cycles | 33,092, which includes 15 cycles spent behind the bench's preamble (specification, section "Bench figures") | bench workload |
 | Round trip, longest | at most 56 cycles | 52 | bench workload (monitor over APB) |
 | Round trip spread over banks | 0 | 0 (52 cycles at each bank) | bench workload |
 | SLVT share | at most 25% at each level | bank 11.8%, weight engine 8.0%, top 0.3% of the final layouts' logic cells | `make targets` in clean-1 |
