@@ -75,7 +75,8 @@
       "+test=lambda_change",
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=11",
-      "+test=leakage_step"
+      "+test=leakage_step",
+      "+test=interleaved"
     ]
   },
   "spec": "doc/specification.rst",

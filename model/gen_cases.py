@@ -66,6 +66,11 @@ stream, which the block drops after a core reset.
 Every case starts from the testbench's own reset of both domains, which
 the file does not contain.  Each file holds at most 16384 records
 (input) or 32768 records (expected).
+
+Channel file (NAME.channel.hex).  A case whose weights the testbench holds
+against a known channel also writes that channel, one 512-bit record (128
+hex digits) per context from context 0 on, in the packing of a w readout
+(chain 0 taps 0 to 7, then chain 1, 32 bits each with I low, F = 13).
 """
 
 import argparse
@@ -179,6 +184,7 @@ class Case:
         self.handled_seen = 0
         self.drained = True
         self.recent_contexts = []
+        self.channels = None
 
     # Streams
     def reg(self, x, tag, last):
@@ -304,6 +310,16 @@ class Case:
                 handle.write(f"// {len(records)} records of {bits} bits\n")
                 for record in records:
                     handle.write(f"{record:0{digits}x}\n")
+            paths.append(path)
+
+        if self.channels is not None:
+            path = os.path.join(directory, f"{self.name}.channel.hex")
+            with open(path, "w") as handle:
+                handle.write(header[0] + "\n")
+                handle.write(f"// Channel of contexts 0 to {len(self.channels) - 1}, "
+                             "w packing, F = 13, one context a line\n")
+                for channel in self.channels:
+                    handle.write(f"{sm.pack_w(channel):0128x}\n")
             paths.append(path)
         return updates, paths
 
@@ -732,6 +748,69 @@ def case_restart():
     return case
 
 
+# Regressor parts within +-12,000 and channel parts within +-0.25 (2048 at
+# F = 13). The sum of a chain's channel parts is held to 32767 * 8192 / 12000,
+# so that no observation clips.
+REGRESSOR_LIMIT = 12000
+CHANNEL_PART_LIMIT = 2048
+CHANNEL_SUM_LIMIT = 32767 * 8192 // REGRESSOR_LIMIT
+
+
+def bounded_channel(rng):
+    """Two chains of eight taps at F = 13, as w[chain][tap] = (re, im)."""
+    while True:
+        parts = rng.integers(-CHANNEL_PART_LIMIT, CHANNEL_PART_LIMIT + 1, size=(2, 8, 2))
+        if np.abs(parts).sum(axis=(1, 2)).max() <= CHANNEL_SUM_LIMIT:
+            return [[(int(re), int(im)) for re, im in chain] for chain in parts]
+
+
+def exact_observation(channel, x):
+    """d_j = h_j^H x rounded to F = 15, with h at F = 13."""
+    d = []
+    for chain in channel:
+        re = sum(hr * xr + hm * xm for (hr, hm), (xr, xm) in zip(chain, x))
+        im = sum(hr * xm - hm * xr for (hr, hm), (xr, xm) in zip(chain, x))
+        d.append(((re + 4096) >> 13, (im + 4096) >> 13))
+    return d
+
+
+def weight_distance(w, channel):
+    """rms and worst distance of w from the channel, in LSB at F = 13."""
+    distances = [w[chain][tap][part] - channel[chain][tap][part]
+                 for chain in range(2) for tap in range(8) for part in range(2)]
+    rms = math.sqrt(sum(value * value for value in distances) / len(distances))
+    return rms, max(abs(value) for value in distances)
+
+
+def case_interleaved():
+    """Contexts 0 to 3 (RBs 10 to 13 of carrier 0, one in each bank) in the
+    bank-interleaved order for 60 symbols at lambda 0.9375, with observations
+    that are the channel's output rounded and nothing else.  The testbench
+    reads the channel from NAME.channel.hex and bounds the distance of each
+    context's w readout from it, which a dither that gives each context a
+    fixed part of the LSB in this order would miss by tens of LSB."""
+    case = Case("interleaved", "contexts 0 to 3, one in each bank, 360 noise-free updates each "
+                "in bank-interleaved order at lambda 0.9375, w readouts against the channel")
+    rng = np.random.default_rng(20)
+    case.configure(subband0=(10, 137), subband1=(145, 272), lam=0xF000, pinit=2048)
+    channels = [bounded_channel(rng) for _ in range(4)]
+    order = interleaved(10, 13)
+    for symbol in range(60):
+        for index, (rb, pair) in enumerate(order):
+            x = [(int(re), int(im))
+                 for re, im in rng.integers(-REGRESSOR_LIMIT, REGRESSOR_LIMIT + 1, size=(8, 2))]
+            case.pair(x, exact_observation(channels[rb - 10], x),
+                      sm.make_tag(0, rb, pair, symbol % 16), index == len(order) - 1)
+    for ctx in range(4):
+        case.readout(ctx, 1)
+    case.channels = channels
+
+    for ctx in range(4):
+        rms, worst = weight_distance(case.model.w_store[ctx], channels[ctx])
+        print(f"interleaved: context {ctx} w {rms:.2f} LSB rms, worst {worst} LSB from the channel")
+    return case
+
+
 def one_stream_symbol(case, stimulus, stream, symbol, order):
     """A symbol on the regressor or the observation stream alone."""
     for index, (rb, pair) in enumerate(order):
@@ -775,7 +854,7 @@ def case_symbol_slip():
 
 CASES = [case_workload, case_ascending, case_x0_rank1, case_lambda_change,
          case_ctx_reset, case_oos_mismatch, case_leakage_step, case_restart,
-         case_symbol_slip]
+         case_symbol_slip, case_interleaved]
 
 
 def main():

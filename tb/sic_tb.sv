@@ -145,8 +145,15 @@ module sic_tb;
   // Failure reporting
   // ------------------------------------------------------------
 
+  localparam int ERROR_LINES = 20;
+
   int    errors = 0;
+  int    error_lines = 0;
   string test_name = "workload";
+
+  // A test that ends on a figure clears this, so that the run goes on past
+  // ERROR_LINES errors and counts the rest without a line each.
+  logic  stop_on_errors = 1'b1;
 
   task automatic finish_run();
     if (errors == 0)
@@ -158,10 +165,15 @@ module sic_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (errors >= 20) begin
-      $display("BENCH FAIL too many errors in test %s", test_name);
-      $finish;
+    error_lines++;
+    if (error_lines <= ERROR_LINES)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (error_lines == ERROR_LINES) begin
+      if (stop_on_errors) begin
+        $display("BENCH FAIL too many errors in test %s", test_name);
+        $finish;
+      end
+      $display("BENCH FAIL further errors in test %s counted without a line", test_name);
     end
   endfunction
 
@@ -327,10 +339,9 @@ module sic_tb;
 
     expected = exp_rec[beat_record[beat_position]][138:0];
     if (seen != expected) begin
-      fail($sformatf("beat %0d: ctx %0d beat %0d last %0d data %h", beat_position, context_id,
-                     m_wgt_tuser[1:0], m_wgt_tlast, m_wgt_tdata));
-      $display("  expected ctx %0d beat %0d last %0d data %h", expected[137:130], expected[129:128],
-               expected[138], expected[127:0]);
+      fail($sformatf("beat %0d: ctx %0d beat %0d last %0d data %h\n  expected ctx %0d beat %0d last %0d data %h",
+                     beat_position, context_id, m_wgt_tuser[1:0], m_wgt_tlast, m_wgt_tdata,
+                     expected[137:130], expected[129:128], expected[138], expected[127:0]));
     end
 
     packet_data[128 * m_wgt_tuser[1:0] +: 128] = m_wgt_tdata;
@@ -553,6 +564,7 @@ module sic_tb;
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
       "leakage_step":  test_leakage_step();
+      "interleaved":   test_interleaved();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1173,3 +1173,104 @@
     join
     recover_after_core_reset();
   endtask
+
+  // ------------------------------------------------------------
+  // interleaved
+  // ------------------------------------------------------------
+
+  localparam int CHANNEL_CONTEXTS = 4;
+
+  // Each context's w must come this close to its channel (rms over both
+  // chains, taps and parts, LSB at F = 13). The model ends this case at 1.19
+  // to 1.78, and a dither from a count of all updates, which gives each
+  // context a fixed part of the LSB in this order, leaves it 26 to 31 away.
+  localparam real W_DISTANCE_LIMIT = 4.0;
+
+  logic [511:0] channel [CHANNEL_CONTEXTS];
+
+  // Reads NAME.channel.hex, which must hold exactly one channel per context.
+  task automatic load_channels(input string name);
+    string path;
+    string line;
+    int    handle;
+    int    count;
+
+    path   = {case_directory, "/", name, ".channel.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("channel file %s missing", path));
+      finish_run();
+      return;
+    end
+
+    count = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      // The record is written back to catch a short line or a stray character.
+      if (count >= CHANNEL_CONTEXTS || $sscanf(line, "%h", channel[count]) != 1 ||
+          $sformatf("%h", channel[count]) != line) begin
+        fail($sformatf("%s: line \"%s\" is no channel of contexts 0 to %0d", path, line, CHANNEL_CONTEXTS - 1));
+        finish_run();
+        return;
+      end
+      count++;
+    end
+    $fclose(handle);
+    if (count != CHANNEL_CONTEXTS) begin
+      fail($sformatf("%s holds %0d channels, %0d needed", path, count, CHANNEL_CONTEXTS));
+      finish_run();
+      return;
+    end
+  endtask
+
+  // Four contexts, one in each bank, converge in the bank-interleaved order
+  task automatic test_interleaved();
+    logic [1023:0]      snapshot;
+    logic signed [15:0] seen;
+    logic signed [15:0] wanted;
+    int                 distance;
+    int                 worst;
+    real                square_sum;
+    real                rms;
+    real                worst_rms;
+
+    watchdog_cycles = 80000;
+    stop_on_errors  = 1'b0;
+    load_case("interleaved");
+    load_channels("interleaved");
+    start_up();
+    run_case();
+
+    // Lines again for the distance check, after those of the compare
+    if (errors > 0)
+      $display("case interleaved: %0d errors against the expected results", errors);
+    error_lines = 0;
+
+    worst     = 0;
+    worst_rms = 0.0;
+    for (int c = 0; c < CHANNEL_CONTEXTS; c++) begin
+      readout(c, 1'b1, snapshot);
+      square_sum = 0.0;
+      for (int k = 0; k < 32; k++) begin
+        seen   = snapshot[16 * k +: 16];
+        wanted = channel[c][16 * k +: 16];
+        distance = int'(seen) - int'(wanted);
+        square_sum += real'(distance * distance);
+        if (distance > worst)
+          worst = distance;
+        if (-distance > worst)
+          worst = -distance;
+      end
+      rms = $sqrt(square_sum / 32.0);
+      if (rms > worst_rms)
+        worst_rms = rms;
+      $display("ctx %0d: w %0.2f LSB rms from its channel", c, rms);
+      if (rms >= W_DISTANCE_LIMIT)
+        fail($sformatf("ctx %0d: w %0.2f LSB rms from its channel, limit %0.1f", c, rms, W_DISTANCE_LIMIT));
+    end
+    $display("FIGURE interleaved_w_distance_rms_lsb %0.2f", worst_rms);
+    $display("FIGURE interleaved_w_distance_worst_lsb %0d", worst);
+  endtask

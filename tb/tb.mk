@@ -22,7 +22,8 @@ BENCH_RUNS := \
   test=lambda_change \
   test=core_reset,seed=7 \
   test=apb_reset,seed=11 \
-  test=leakage_step
+  test=leakage_step \
+  test=interleaved
 
 .PHONY: bench bench-build
 
