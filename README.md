@@ -27,13 +27,17 @@ abstracts and models are committed under `views/`.
 Release 1.1, the same block with fewer cells, less area and less power,
 is in progress on this branch (specification, section "Area and power
 recovery"). Its synthesis maps the multipliers' carry-save trees to the
-kit's full adder cell; the RTL is unchanged, the top's netlist is the same
-as release 1.0's, and every synthesized multiplier module is proved equal
-to its Booth form (`make check-multipliers`). The bank of release 1.1 is
-signed off (eco-b9, SIGNOFF PASS); the weight engine and the top are not
-yet, so the table below still gives release 1.0's figures, and release
-1.0 stays buildable from its tag. The section "Release 1.1" under Status
-gives the state.
+kit's full adder cell, and every synthesized multiplier module is proved
+equal to its Booth form (`make check-multipliers`). From commit a10d9d4
+on, the RTL of all three levels differs from release 1.0's: both updates
+take their rounding dither from the update's tag (specification, section
+2.2), and the issue bus carries the symbol number and subcarrier pair to
+the banks. No layout of that RTL is signed off yet. The layouts, sign-off
+figures, `runs/signoff.csv` and the views in `views/` are those of the
+earlier RTL (release 1.0, and the bank's eco-b9 of release 1.1), so the
+table below still gives release 1.0's figures, and release 1.0 stays
+buildable from its tag. The section "Release 1.1" under Status gives the
+state.
 
 The `signoff` command installed on the build machine is the project's
 sign-off and a tool that the project needs; only SIGNOFF PASS counts as
@@ -79,13 +83,20 @@ Closed:
 
 - Specification, interface specification and design review (`doc/`).
 - Bit-exact reference model with its convergence check (`make model`), and
-  the expected results in `tests/cases/`.
+  the expected results in `tests/cases/`. The check runs every scenario in
+  two orders, each context's updates back to back and the interface's
+  stream order, and passes in both with equal figures on the model of
+  a10d9d4 (with the count-based dither of 05f1105 it missed 9 figures in
+  the interface's order).
 - RTL of all three levels at full size with all 21 macros, `CMULTS` = 2.
   RTL freeze is declared in the specification on the sources of commit
   399d876; the weight engine's stream ports changed after it (027d53e),
   with the sign-off report as the reason, as the freeze note says.
-- Testbench of twelve runs, passing on the RTL and on the netlists at every
-  level; its `oos_mismatch` run ends with two pairs in capture (test mode),
+- Testbench of thirteen runs, passing on the RTL of a10d9d4 and later (the
+  run `interleaved` holds each context's weights within 4 LSB rms of its
+  channel in the interface's stream order; on the RTL of 05f1105 it reads
+  25.9 to 31.0 LSB and fails). The twelve runs before it passed on the
+  netlists of release 1.0 at every level; its `oos_mismatch` run ends with two pairs in capture (test mode),
   which catches the clock gates' test enable stuck at 0. Mutant checks pass
   at every level; coverage is 100% of lines and branches.
 - Constraints for both modes at every level, with the port budgets in the
@@ -183,7 +194,26 @@ every figure names its run there.
   placement), and its tie cells are shared by neighbouring loads (677 to
   94). The ECO's DRT-1231 stops are cured: the bank's ECO routes only what
   it changes and finished clean at the first attempt in both rounds.
-- Open: the weight engine is not signed off. Eco-w2 failed on
+- Open, from commit a10d9d4 on: every level needs a new layout and
+  sign-off at the new RTL, and the views in `views/` are of the earlier
+  RTL, so each level's rebuilt check cannot pass until then. The bank's
+  first layout of the new RTL had reached detailed routing (its global
+  route read +8.8 ps at SS) when this section was written. The weight
+  engine's first tree of it (cts-r21) read +19.7 ps setup and +5.1 ps hold
+  with placement estimates, but its global route (route-r13) read
+  -187.3 ps before repair with a setup skew of 324 ps: several clock nets
+  of the tree run from one side of the two central weight SRAMs to the
+  other and, routed on M4 around them, take up to 181 ps where the
+  estimate gives a few tens. The repair after global routing then stopped
+  with OpenROAD's ODB-1200 error in hold repair on a full adder's SN pin
+  (a known fault of the tool's hold repair under many violations). Not yet
+  done: clock routing of the weight engine on M5 and M6, which cross over
+  the SRAMs, or a tree that keeps each channel's registers on its own
+  side; flat timing with hold at SS in both modes (it still takes hold at
+  FF only); a shift-mode placement check that fails on an unconstrained
+  endpoint not behind a held-open clock gate (it still notes every one).
+- Earlier open items, on the RTL before a10d9d4: the weight engine is not
+  signed off. Eco-w2 failed on
   port-register skew (83.6 ps against 50 ps, the output queue's registers)
   and on setup (-10.7 ps into a clock gate). Its tree stage now balances
   the port registers' leaves on the whole tree (`port_balance.tcl`, in
