@@ -458,6 +458,12 @@ loads carries extracted parasitics in these runs. The SRAMs are timed by
 their typical-only views with a 10% derate, so every figure of this section
 is an estimate.
 
+In ``shift``, OpenSTA keeps only the falling clock arc of a clock gate whose
+test enable is held at 1. The ``shift`` runs therefore time no path that
+starts or ends at a register behind a clock gate (2,574 of the bank's flops
+at global placement). Sign-off times those registers in its own ``shift``
+runs, and the flow's placement check times them through the open gate.
+
 Round trip
 ==========
 

@@ -426,8 +426,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_global,$(level))))
 
 # Each check runs once on a faulty input and must fail, with the line that
 # names the fault: a port moved off its edge and a macro turned to MX for
-# the floorplan check, and an SDC pattern that matches nothing for the
-# placement check.
+# the floorplan check, and an SDC pattern that matches nothing and an
+# output delay without its clock in shift for the placement check.
 FLOW_DEMO_LEVEL ?= sic_bank
 FLOW_DEMO_DB    ?= $(call flow_dir,$(FLOW_DEMO_LEVEL))/placed.odb
 FLOW_DEMO        = $(abspath $(FLOW_BUILD))/check_demo
@@ -439,8 +439,8 @@ define flow_expect_failure
 	echo "check-demo: $(3) fails as it must: $$(grep -E -m1 '$(4)' $(2))"
 endef
 
-.PHONY: check-demo check-demo-pin check-demo-orientation check-demo-sdc
-check-demo: check-demo-pin check-demo-orientation check-demo-sdc
+.PHONY: check-demo check-demo-pin check-demo-orientation check-demo-sdc check-demo-shift
+check-demo: check-demo-pin check-demo-orientation check-demo-sdc check-demo-shift
 
 check-demo-pin check-demo-orientation: check-demo-%: $(FLOW_DEMO_DB) flow/scripts/check_demo.tcl flow/scripts/check_floorplan.tcl
 	mkdir -p $(FLOW_DEMO)
@@ -453,6 +453,16 @@ check-demo-sdc: $(FLOW_DEMO_DB) flow/scripts/check_place.tcl
 	mkdir -p $(FLOW_DEMO)
 	{ cat constraints/$(FLOW_DEMO_LEVEL)_func.sdc; echo 'set_false_path -hold -to [get_pins u_renamed_register/D]'; } > $(FLOW_DEMO)/unmatched.sdc
 	$(call flow_expect_failure,$(call orfs,$(FLOW_DEMO_LEVEL),SIC_DB=$(FLOW_DEMO_DB) SIC_REPORT=$(FLOW_DEMO)/sdc.rpt SIC_MODE=func SIC_LEGAL=0 SIC_CHECK_SDC=$(FLOW_DEMO)/unmatched.sdc RUN_SCRIPT=$(FLOW_SCRIPTS)/check_place.tcl RUN_LOG_NAME_STEM=demo_sdc run),$(FLOW_DEMO)/sdc.log,sdc,check_place: FAIL get_pins u_renamed_register/D matches nothing)
+
+# The shift SDC of the level with the output delay of iss_out_valid set again
+# without its clock, which replaces the clocked one. The register behind the
+# port is clocked straight from clk, with no clock gate between. Note that
+# unset_output_delay would not serve here, because check_setup still counts
+# the delay that it removes.
+check-demo-shift: $(FLOW_DEMO_DB) flow/scripts/check_place.tcl
+	mkdir -p $(FLOW_DEMO)
+	{ cat constraints/$(FLOW_DEMO_LEVEL)_shift.sdc; echo 'set_output_delay 0 [get_ports iss_out_valid]'; } > $(FLOW_DEMO)/shift_output.sdc
+	$(call flow_expect_failure,$(call orfs,$(FLOW_DEMO_LEVEL),SIC_DB=$(FLOW_DEMO_DB) SIC_REPORT=$(FLOW_DEMO)/shift.rpt SIC_MODE=shift SIC_LEGAL=0 SIC_CHECK_SDC=$(FLOW_DEMO)/shift_output.sdc RUN_SCRIPT=$(FLOW_SCRIPTS)/check_place.tcl RUN_LOG_NAME_STEM=demo_shift run),$(FLOW_DEMO)/shift.log,shift,check_place: FAIL shift: 1 of 1 unconstrained endpoints? without a bound: iss_out_valid)
 
 # ------------------------------------------------------------
 # Continuous integration

@@ -94,6 +94,29 @@ foreach mode $::env(SIC_MODE) {
   }
   read_sdc $sdc
 
+  # Held-open clock gates
+  # OpenSTA keeps only the falling arc of a clock gate with an enable held
+  # at 1 (the test enable in shift), so the registers behind it read as
+  # unclocked. The constant is released on that pin for this check, which
+  # then times them through the open gate and excuses only the released
+  # pins themselves.
+  set held_open {}
+  foreach gate [::sic_original_get_cells -quiet -hierarchical -filter is_clock_gate] {
+    foreach pin [::sic_original_get_pins -quiet -of_objects $gate -filter "direction == input"] {
+      if {![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_open $pin
+      }
+    }
+  }
+  set released {}
+  if {[llength $held_open] > 0} {
+    suppress_message STA 1521
+    set_logic_dc $held_open
+    set released [lmap pin $held_open {get_full_name $pin}]
+    set held_names [lsort -unique [lmap pin $held_open {get_property $pin lib_pin_name}]]
+    note "[llength $held_open] clock gates held open ($held_names at 1) timed as open"
+  }
+
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
     -generated_clocks
@@ -111,7 +134,11 @@ foreach mode $::env(SIC_MODE) {
       set listed($what) $count
       continue
     }
-    if {$mode eq "func" && [string match "unconstrained endpoint*" $warning] && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match "unconstrained endpoint*" $warning] && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {$pin in $released} {
+        incr listed($warning) -1
+        continue
+      }
       set endpoint [::sic_original_get_pins -quiet $pin]
       if {[llength $endpoint] == 0} {
         set endpoint [::sic_original_get_ports -quiet $pin]
@@ -136,12 +163,11 @@ foreach mode $::env(SIC_MODE) {
   }
   foreach what [array names listed] {
     set count $listed($what)
+    if {$count == 0} {
+      continue
+    }
     if {[string match "unconstrained endpoint*" $what]} {
-      # With test_mode at 1 an ICG passes no edge in OpenSTA, so the gated
-      # registers read as unclocked in shift; sign-off times them itself.
-      if {$mode eq "shift"} {
-        note "$count $what behind clock gates held open"
-      } elseif {[llength $unbounded] > 0 || $bounded != $count} {
+      if {[llength $unbounded] > 0 || $bounded != $count} {
         fail "$mode: [llength $unbounded] of $count $what without a bound: [lrange $unbounded 0 9]"
       } else {
         note "$mode: $count endpoints reached only from inputs bounded by set_max_delay"
