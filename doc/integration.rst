@@ -428,35 +428,40 @@ to them at its own level.
 Flat timing
 ===========
 
-Flat timing times the whole hierarchy in one OpenSTA session for each mode
-and corner: the top's final netlist with the partitions' final netlists below
-it, each with its own extracted parasitics, the top's constraints of the
-mode, and clocks propagated through every level's tree. Setup is taken at SS
-and hold at FF. The table below gives the results.
+Flat timing times the whole hierarchy in one OpenSTA session for each mode,
+corner and check: the top's final netlist with the partitions' final
+netlists below it, each with its own extracted parasitics, the top's
+constraints of the mode, and clocks propagated through every level's tree.
+Setup is taken at SS, and hold at both SS and FF. A run fails when its worst
+slack is negative, when it finds no slack, or when a net that a pin loads
+has no extracted parasitics. The table below gives the results.
 
 ========= ====== ====== ============ ============ =====================
 Mode      Corner Check  Worst slack  Total slack  Endpoints below zero
 ========= ====== ====== ============ ============ =====================
 ``func``  SS     setup  +12.7 ps     0            0
+``func``  SS     hold   not run      not run      not run
 ``func``  FF     hold   +7.0 ps      0            0
 ``shift`` SS     setup  +145.2 ps    0            0
+``shift`` SS     hold   not run      not run      not run
 ``shift`` FF     hold   +10.3 ps     0            0
 ========= ====== ====== ============ ============ =====================
 
-The runs are those of ``make flat-timing`` inside ``make signoff`` on
-commit ccacacf (run clean-1), on the layouts of eco-b6 (bank), eco-w1
-(weight engine) and top-f5, which that run made again from an empty build
-folder; the reports equal those of the same runs on commit 93807a4. The worst setup path
-lies inside the weight engine (``u_weight/u_error/operand_regressor_sum_q[15]``,
-+12.7 ps, as at the engine's own sign-off), then inside the banks
-(``u_bankN/ret_out_data[123]``, +16.0 to +16.3 ps); the worst hold path ends at
-an address pin of a weight SRAM (``u_weight/g_weight_sram[0]``, +7.0 ps). The
-worst paths through partition pins are those of the table in section 10,
-the closest the scan ports at +88.9 ps of setup and the weight engine's
-``wiss`` inputs at +14.3 ps of hold. Every net that a pin
-loads carries extracted parasitics in these runs. The SRAMs are timed by
-their typical-only views with a 10% derate, so every figure of this section
-is an estimate.
+The runs are those of ``make flat-timing`` inside ``make signoff`` on commit
+ccacacf (run clean-1), on the layouts of eco-b6 (bank), eco-w1 (weight engine)
+and top-f5, which that run made again from an empty build folder; the reports
+equal those of the same runs on commit 93807a4. The hold runs at SS were added
+to ``make flat-timing`` after that run and have not yet been run on any
+layout. The worst setup path lies inside the weight engine
+(``u_weight/u_error/operand_regressor_sum_q[15]``, +12.7 ps, as at the
+engine's own sign-off), then inside the banks (``u_bankN/ret_out_data[123]``,
++16.0 to +16.3 ps); the worst hold path ends at an address pin of a weight
+SRAM (``u_weight/g_weight_sram[0]``, +7.0 ps). The worst paths through
+partition pins are those of the table in section 10, the closest the scan
+ports at +88.9 ps of setup and the weight engine's ``wiss`` inputs at +14.3 ps
+of hold. Every net that a pin loads carries extracted parasitics in these
+runs. The SRAMs are timed by their typical-only views with a 10% derate, so
+every figure of this section is an estimate.
 
 In ``shift``, OpenSTA keeps only the falling clock arc of a clock gate whose
 test enable is held at 1. The ``shift`` runs therefore time no path that

@@ -63,22 +63,26 @@ FLAT_OUT       = $(abspath $(FLOW_BUILD))/flat
 FLAT_NETLISTS  = $(foreach level,sic_top sic_bank sic_weight,$(call flow_dir,$(level))/final.v)
 FLAT_SPEFS     = $(foreach bank,0 1 2 3,u_bank$(bank) $(call flow_dir,sic_bank)/final.spef) \
                  u_weight $(call flow_dir,sic_weight)/final.spef
-FLAT_RUNS      = func_slow func_fast shift_slow shift_fast
+# Mode, corner and check of each run: setup at SS, hold at SS and FF
+FLAT_RUNS      = func_slow_setup func_slow_hold func_fast_hold \
+                 shift_slow_setup shift_slow_hold shift_fast_hold
 
-# One session: mode, corner, SDC, report and, for the demonstration, the
-# partitions' parasitics
-flat_command = SIC_FLAT_MODE=$(1) SIC_FLAT_CORNER=$(2) SIC_FLAT_SDC=$(3) SIC_FLAT_REPORT=$(4) \
+# One session: mode, corner, check, SDC, report and, for the demonstration,
+# the partitions' parasitics
+flat_command = SIC_FLAT_MODE=$(1) SIC_FLAT_CORNER=$(2) SIC_FLAT_CHECK=$(3) SIC_FLAT_SDC=$(4) SIC_FLAT_REPORT=$(5) \
   SIC_FLAT_LIBS="$(call flat_libs,$(if $(filter slow,$(2)),SLOW,FAST))" \
   SIC_FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-  SIC_FLAT_TOP_SPEF=$(call flow_dir,sic_top)/final.spef SIC_FLAT_SPEFS="$(or $(5),$(FLAT_SPEFS))" \
+  SIC_FLAT_TOP_SPEF=$(call flow_dir,sic_top)/final.spef SIC_FLAT_SPEFS="$(or $(6),$(FLAT_SPEFS))" \
   sta -no_splash -exit $(FLOW_SCRIPTS)/flat_timing.tcl
+
+flat_run = $(word $(2),$(subst _, ,$(1)))
 
 .PHONY: flat-timing flat-timing-demo
 flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix .rpt,$(FLAT_RUNS)))
 
 $(FLAT_OUT)/%.rpt: $(FLAT_NETLISTS) flow/scripts/flat_timing.tcl $(FLOW_SDC_TOP)
 	mkdir -p $(FLAT_OUT)
-	$(call flat_command,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/sic_top_$(word 1,$(subst _, ,$*)).sdc,$@.new) \
+	$(call flat_command,$(call flat_run,$*,1),$(call flat_run,$*,2),$(call flat_run,$*,3),constraints/sic_top_$(call flat_run,$*,1).sdc,$@.new) \
 	  > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	grep '^flat_timing:' $@.log
 	mv $@.new.paths $@.paths
@@ -88,11 +92,14 @@ $(FLAT_OUT)/%.rpt: $(FLAT_NETLISTS) flow/scripts/flat_timing.tcl $(FLOW_SDC_TOP)
 
 FLOW_SDC_TOP = $(call FLOW_SDC,sic_top)
 
-# The same session with the core clock at 600 ps must fail on setup, and
-# one without the weight engine's parasitics on their annotation.
+# The same session with the core clock at 600 ps must fail on setup, one
+# with 500 ps of hold uncertainty on hold at SS, and one without the weight
+# engine's parasitics on their annotation.
 flat-timing-demo: $(FLAT_NETLISTS) flow/scripts/flat_timing.tcl
 	mkdir -p $(FLAT_OUT)/demo
 	sed 's/-period 1000 /-period 600 /' constraints/sic_top_func.sdc > $(FLAT_OUT)/demo/fast_clock.sdc
 	grep -q -- '-period 600 ' $(FLAT_OUT)/demo/fast_clock.sdc
-	$(call flow_expect_failure,$(call flat_command,func,slow,$(FLAT_OUT)/demo/fast_clock.sdc,$(FLAT_OUT)/demo/fast_clock.rpt),$(FLAT_OUT)/demo/run.log,flat-timing,flat_timing: FAIL func slow setup slack)
-	$(call flow_expect_failure,$(call flat_command,func,slow,constraints/sic_top_func.sdc,$(FLAT_OUT)/demo/no_weight_spef.rpt,$(filter-out u_weight $(call flow_dir,sic_weight)/final.spef,$(FLAT_SPEFS))),$(FLAT_OUT)/demo/no_weight_spef.log,flat-timing,flat_timing: FAIL [0-9]+ loaded drivers without parasitics)
+	$(call flow_expect_failure,$(call flat_command,func,slow,setup,$(FLAT_OUT)/demo/fast_clock.sdc,$(FLAT_OUT)/demo/fast_clock.rpt),$(FLAT_OUT)/demo/run.log,flat-timing,flat_timing: FAIL func slow setup slack)
+	{ cat constraints/sic_top_func.sdc; echo 'set_clock_uncertainty -hold 500 [get_clocks clk]'; } > $(FLAT_OUT)/demo/hold_margin.sdc
+	$(call flow_expect_failure,$(call flat_command,func,slow,hold,$(FLAT_OUT)/demo/hold_margin.sdc,$(FLAT_OUT)/demo/hold_margin.rpt),$(FLAT_OUT)/demo/hold_margin.log,flat-timing,flat_timing: FAIL func slow hold slack)
+	$(call flow_expect_failure,$(call flat_command,func,slow,setup,constraints/sic_top_func.sdc,$(FLAT_OUT)/demo/no_weight_spef.rpt,$(filter-out u_weight $(call flow_dir,sic_weight)/final.spef,$(FLAT_SPEFS))),$(FLAT_OUT)/demo/no_weight_spef.log,flat-timing,flat_timing: FAIL [0-9]+ loaded drivers without parasitics)

@@ -4,12 +4,28 @@
 # ============================================================
 
 # The top's netlist with the partitions' netlists below it, each with its
-# own extracted parasitics, one corner and one mode a session: setup at the
-# slow corner, hold at the fast one. The top's tree and the partitions'
-# trees are then timed together, which the partitions' views do not show.
+# own extracted parasitics, one mode, corner and check a session: setup at
+# the slow corner, hold at the slow and the fast one. The top's tree and the
+# partitions' trees are then timed together, which the partitions' views do
+# not show.
+
+# Run settings
+foreach name {SIC_FLAT_MODE SIC_FLAT_CORNER SIC_FLAT_CHECK SIC_FLAT_REPORT SIC_FLAT_SDC
+              SIC_FLAT_LIBS SIC_FLAT_NETLISTS SIC_FLAT_TOP_SPEF SIC_FLAT_SPEFS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat_timing: $name is not set"
+  }
+}
 set mode   $::env(SIC_FLAT_MODE)
 set corner $::env(SIC_FLAT_CORNER)
+set kind   $::env(SIC_FLAT_CHECK)
 set report $::env(SIC_FLAT_REPORT)
+if {$corner ni {slow fast}} {
+  error "flat_timing: corner $corner is not slow or fast"
+}
+if {$kind ni {setup hold}} {
+  error "flat_timing: check $kind is not setup or hold"
+}
 set failures 0
 
 proc fail {message} {
@@ -23,6 +39,9 @@ proc fail {message} {
 # ------------------------------------------------------------
 
 foreach library $::env(SIC_FLAT_LIBS) {
+  if {![file exists $library]} {
+    error "flat_timing: no library $library"
+  }
   read_liberty $library
 }
 foreach netlist $::env(SIC_FLAT_NETLISTS) {
@@ -33,6 +52,11 @@ foreach netlist $::env(SIC_FLAT_NETLISTS) {
 }
 link_design sic_top
 
+foreach {instance spef} [concat top $::env(SIC_FLAT_TOP_SPEF) $::env(SIC_FLAT_SPEFS)] {
+  if {![file exists $spef]} {
+    error "flat_timing: no parasitics $spef"
+  }
+}
 read_spef $::env(SIC_FLAT_TOP_SPEF)
 foreach {instance spef} $::env(SIC_FLAT_SPEFS) {
   if {[llength [get_cells -quiet $instance]] == 0} {
@@ -41,6 +65,9 @@ foreach {instance spef} $::env(SIC_FLAT_SPEFS) {
   read_spef -path $instance $spef
 }
 
+if {![file exists $::env(SIC_FLAT_SDC)]} {
+  error "flat_timing: no constraints $::env(SIC_FLAT_SDC)"
+}
 set ::clock_tree_built 1
 read_sdc $::env(SIC_FLAT_SDC)
 
@@ -103,8 +130,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 # Slack
 # ------------------------------------------------------------
 
-set check [expr {$corner eq "slow" ? "max" : "min"}]
-set kind  [expr {$check eq "max" ? "setup" : "hold"}]
+set check [expr {$kind eq "setup" ? "max" : "min"}]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
 set ends  [sta::endpoint_violation_count $check]
@@ -183,7 +209,7 @@ report_clock_skew -digits 1 > $report.skew
 report_clock_latency -digits 1 >> $report.skew
 
 if {$failures > 0} {
-  puts "flat_timing: $mode $corner fails"
+  puts "flat_timing: $mode $corner $kind fails"
   exit 1
 }
-puts "flat_timing: $mode $corner passes"
+puts "flat_timing: $mode $corner $kind passes"
