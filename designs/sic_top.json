@@ -75,8 +75,7 @@
       "+test=lambda_change",
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=11",
-      "+test=leakage_step",
-      "+test=interleaved"
+      "+test=leakage_step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -564,7 +564,7 @@ module sic_tb;
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
       "leakage_step":  test_leakage_step();
-      "interleaved":   test_interleaved();
+      "interleaved":   check_interleaved(1'b1);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

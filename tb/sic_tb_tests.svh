@@ -555,14 +555,16 @@
   // Plain cases
   // ------------------------------------------------------------
 
+  // The interleaved case follows, since sign-off takes twelve runs at most.
   task automatic test_ascending();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     load_case("ascending");
     start_up();
     clear_update_stats();
     run_case();
     $display("FIGURE ascending_update_interval_cycles %0d", worst_update_interval());
     $display("FIGURE ascending_symbol_cycles %0d", symbol_span());
+    check_interleaved(1'b0);
   endtask
 
   // The restart case follows, since x0_rank1 never drives s below 0.
@@ -1227,7 +1229,7 @@
   endtask
 
   // Four contexts, one in each bank, converge in the bank-interleaved order
-  task automatic test_interleaved();
+  task automatic check_interleaved(input logic first);
     logic [1023:0]      snapshot;
     logic signed [15:0] seen;
     logic signed [15:0] wanted;
@@ -1237,11 +1239,15 @@
     real                rms;
     real                worst_rms;
 
-    watchdog_cycles = 80000;
-    stop_on_errors  = 1'b0;
-    load_case("interleaved");
+    stop_on_errors = 1'b0;
+    if (first) begin
+      watchdog_cycles = 80000;
+      load_case("interleaved");
+      start_up();
+    end else begin
+      start_next_case("interleaved");
+    end
     load_channels("interleaved");
-    start_up();
     run_case();
 
     // Lines again for the distance check, after those of the compare

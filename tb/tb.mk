@@ -22,8 +22,7 @@ BENCH_RUNS := \
   test=lambda_change \
   test=core_reset,seed=7 \
   test=apb_reset,seed=11 \
-  test=leakage_step \
-  test=interleaved
+  test=leakage_step
 
 .PHONY: bench bench-build
 

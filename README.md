@@ -92,11 +92,12 @@ Closed:
   RTL freeze is declared in the specification on the sources of commit
   399d876; the weight engine's stream ports changed after it (027d53e),
   with the sign-off report as the reason, as the freeze note says.
-- Testbench of thirteen runs, passing on the RTL of a10d9d4 and later (the
-  run `interleaved` holds each context's weights within 4 LSB rms of its
-  channel in the interface's stream order; on the RTL of 05f1105 it reads
-  25.9 to 31.0 LSB and fails). The twelve runs before it passed on the
-  netlists of release 1.0 at every level; its `oos_mismatch` run ends with two pairs in capture (test mode),
+- Testbench of twelve runs, passing on the RTL of a10d9d4 and later. The
+  `ascending` run ends with the case `interleaved`, which holds each
+  context's weights within 4 LSB rms of its channel in the interface's
+  stream order (on the RTL of 05f1105 it reads 25.9 to 31.0 LSB and
+  fails); it rides in an existing run because sign-off takes twelve runs
+  at most. The runs passed on the netlists of release 1.0 at every level; its `oos_mismatch` run ends with two pairs in capture (test mode),
   which catches the clock gates' test enable stuck at 0. Mutant checks pass
   at every level; coverage is 100% of lines and branches.
 - Constraints for both modes at every level, with the port budgets in the
@@ -206,12 +207,17 @@ every figure names its run there.
   other and, routed on M4 around them, take up to 181 ps where the
   estimate gives a few tens. The repair after global routing then stopped
   with OpenROAD's ODB-1200 error in hold repair on a full adder's SN pin
-  (a known fault of the tool's hold repair under many violations). Not yet
-  done: clock routing of the weight engine on M5 and M6, which cross over
-  the SRAMs, or a tree that keeps each channel's registers on its own
-  side; flat timing with hold at SS in both modes (it still takes hold at
-  FF only); a shift-mode placement check that fails on an unconstrained
-  endpoint not behind a held-open clock gate (it still notes every one).
+  (a known fault of the tool's hold repair under many violations). Clock
+  nets on M5 and M6 only, which cross over the SRAMs, read -162.6 ps with
+  the same wire: the tree itself feeds the west channel's leaves from
+  buffers east of the SRAMs. Not yet done: a tree that keeps each
+  channel's registers on its own side, and the reason the tree stage's
+  estimate misses these latencies. Flat timing now takes hold at SS in both modes beside setup at SS
+  and hold at FF (six runs), but has not run on any layout. The placement
+  check in shift now times the registers behind clock gates held open by
+  the test enable, found by query, and fails on every other unconstrained
+  endpoint (`check-demo-shift` shows it failing on an output left
+  unclocked); it passes on both partitions at global placement.
 - Earlier open items, on the RTL before a10d9d4: the weight engine is not
   signed off. Eco-w2 failed on
   port-register skew (83.6 ps against 50 ps, the output queue's registers)
