@@ -197,9 +197,15 @@ every figure names its run there.
   it changes and finished clean at the first attempt in both rounds.
 - Open, from commit a10d9d4 on: every level needs a new layout and
   sign-off at the new RTL, and the views in `views/` are of the earlier
-  RTL, so each level's rebuilt check cannot pass until then. The bank's
-  first layout of the new RTL had reached detailed routing (its global
-  route read +8.8 ps at SS) when this section was written. The weight
+  RTL (the bank's excepted), so each level's rebuilt check cannot pass
+  until then. The bank's layout of the new RTL, made by `make` from the
+  synthesis on (run bank-s11 in the runs record), gives in sign-off every
+  check but two passed (28): setup +12.4 ps at SS, hold +1.1 ps, 28.79 mW,
+  cell area 7,986 um^2, 54,029 synthesized cells; the two were the rebuilt
+  check, which needed its views (now in `views/sic_bank`, 7eb7429), and
+  the record, which needed the bench's two new figures in
+  `runs/signoff.csv`. A recording run was started on 7eb7429 and had not
+  ended when this section was written. The weight
   engine's first tree of it (cts-r21) read +19.7 ps setup and +5.1 ps hold
   with placement estimates, but its global route (route-r13) read
   -187.3 ps before repair with a setup skew of 324 ps: several clock nets
