@@ -1,6 +1,8 @@
 name,figure,value
 sic_bank,bench_ascending_symbol_cycles,5450
 sic_bank,bench_ascending_update_interval_cycles,236
+sic_bank,bench_interleaved_w_distance_rms_lsb,1.78
+sic_bank,bench_interleaved_w_distance_worst_lsb,4
 sic_bank,bench_isolated_offset_cycles,76
 sic_bank,bench_round_trip_bank0_cycles,52
 sic_bank,bench_round_trip_bank1_cycles,52
@@ -10,18 +12,18 @@ sic_bank,bench_round_trip_cycles,52
 sic_bank,bench_round_trip_spread_cycles,0
 sic_bank,bench_symbol_cycles,33092
 sic_bank,bench_update_interval_cycles,86
-sic_bank,cell_area_um2,8036.51
+sic_bank,cell_area_um2,7986.01
 sic_bank,core_area_um2,25728.5
 sic_bank,die_area_um2,26077.8
 sic_bank,excepted_endpoints,0
 sic_bank,exceptions,4
-sic_bank,hold_slack_ns,0.002158
+sic_bank,hold_slack_ns,0.001145
 sic_bank,period_ns,1
-sic_bank,power_mw,28.8404
-sic_bank,setup_slack_ns,0.011013
-sic_bank,synth_cells,54046
-sic_bank,timed_endpoints,26556
-sic_bank,wire_length_um,476973
+sic_bank,power_mw,28.7896
+sic_bank,setup_slack_ns,0.01238
+sic_bank,synth_cells,54029
+sic_bank,timed_endpoints,26618
+sic_bank,wire_length_um,480804
 sic_top,bench_ascending_symbol_cycles,5450
 sic_top,bench_ascending_update_interval_cycles,236
 sic_top,bench_isolated_offset_cycles,76

@@ -204,8 +204,8 @@ every figure names its run there.
   cell area 7,986 um^2, 54,029 synthesized cells; the two were the rebuilt
   check, which needed its views (now in `views/sic_bank`, 7eb7429), and
   the record, which needed the bench's two new figures in
-  `runs/signoff.csv`. A recording run was started on 7eb7429 and had not
-  ended when this section was written. The weight
+  `runs/signoff.csv`. Its recording run on 7eb7429 gives SIGNOFF PASS with
+  29 checks, and its figures are in `runs/signoff.csv`. The weight
   engine's first tree of it (cts-r21) read +19.7 ps setup and +5.1 ps hold
   with placement estimates, but its global route (route-r13) read
   -187.3 ps before repair with a setup skew of 324 ps: several clock nets
