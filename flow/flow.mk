@@ -107,8 +107,9 @@ FLOW_CTS_TCL       = $(addprefix flow/scripts/,cts_prepare.tcl sram_taps.tcl gat
                        branch_balance.tcl clock_util.tcl scan_restitch.tcl floorplan_util.tcl port_skew.tcl)
 FLOW_CTS_TCL_sic_top = $(addprefix flow/scripts/,cts_prepare_top.tcl trunk_top.tcl clock_util.tcl \
                          cts_repair_top.tcl branch_balance.tcl)
-FLOW_CTS_TCL_sic_weight  = $(addprefix flow/scripts/,cts_repair_weight.tcl port_balance.tcl)
-FLOW_CTS_VARS_sic_weight = POST_CTS_TCL SIC_PORT_BALANCE_TARGET SIC_PORT_BALANCE_GAIN SIC_PORT_BALANCE_REACH SIC_PORT_BALANCE_SETUP \
+FLOW_CTS_TCL_sic_weight  = $(addprefix flow/scripts/,cts_split_weight.tcl cts_repair_weight.tcl port_balance.tcl)
+FLOW_CTS_VARS_sic_weight = PRE_CTS_TCL SIC_CLOCK_SPLIT_MACROS SIC_CLOCK_SPLIT_PORT SIC_CLOCK_SPLIT_CELL \
+                           POST_CTS_TCL SIC_PORT_BALANCE_TARGET SIC_PORT_BALANCE_GAIN SIC_PORT_BALANCE_REACH SIC_PORT_BALANCE_SETUP \
                            SIC_PORT_BALANCE_TRIES SIC_PORT_BALANCE_STEPS
 FLOW_CTS_VARS_sic_top = PRE_CTS_TCL POST_CTS_TCL \
                         SIC_HOLD_BUFFER_PERCENT SIC_TRUNK_FEED_CELL SIC_TRUNK_DELAY_CELL SIC_TRUNK_WIRE \

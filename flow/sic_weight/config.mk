@@ -59,6 +59,17 @@ export SIC_UTILISATION = 52 3
 # the mean and setup stays at or above the lower of its value and -10 ps,
 # until it is within 25 ps, for the 16 furthest leaves, up to 40 changes;
 # far loads are those over 40 um from their driver.
+# The register clock is split at the middle of the two central SRAMs into a
+# west and an east tree, and a clock gate with registers in both channels
+# below them gets a twin for the far side (cts_split_weight.tcl): cts-r21,
+# built as one tree, drove west leaves from level-4 buffers legalised to
+# the pair's east edge, and read -187.3 ps at global route against +19.7 ps
+# at the tree stage.
+export PRE_CTS_TCL            = $(SIC_SCRIPTS)/cts_split_weight.tcl
+export SIC_CLOCK_SPLIT_MACROS = g_weight_sram*1*.u_sram/u_macro g_weight_sram*2*.u_sram/u_macro
+export SIC_CLOCK_SPLIT_PORT   = clk
+export SIC_CLOCK_SPLIT_CELL   = BUFx24_ASAP7_75t_L
+
 export SIC_PORT_SKEW_LATE       = 10
 export SIC_PORT_SKEW_LEVELS     = 0
 export POST_CTS_TCL             = $(SIC_SCRIPTS)/cts_repair_weight.tcl
