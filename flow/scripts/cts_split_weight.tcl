@@ -167,8 +167,10 @@ foreach side {west east} {
   if {[llength $sinks] == 0} {
     error "cts_split_weight: no clock sink on the $side side"
   }
-  set root [odb::dbInst_create $block $master "clock_split_$side"]
-  set net [odb::dbNet_create $block "clock_split_$side"]
+  # The tree builder's names: a net named as an instance would make the
+  # SPEF's internal nodes (net:index) read as that instance's pins.
+  set root [odb::dbInst_create $block $master "clkbuf_split_$side"]
+  set net [odb::dbNet_create $block "clknet_split_$side"]
   $net setSigType CLOCK
   [$root findITerm A] connect $clock_net
   [$root findITerm Y] connect $net
