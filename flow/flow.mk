@@ -93,8 +93,8 @@ FLOW_ROUTE_TCL      = $(addprefix flow/scripts/,slvt_cap.tcl grt_prepare.tcl grt
 FLOW_FINISH_VARS    = GDS_ALLOW_EMPTY
 FLOW_ECO_VARS       = SIC_HOLD_CELLS SIC_ECO SIC_ECO_REROUTE SIC_ECO_SETUP SIC_CLOCK_SLEW SIC_ECO_CLOCK_SLEW_MARGIN SIC_ECO_SETUP_MARGIN SIC_ECO_HOLD_MARGIN SIC_ECO_SLEW_MARGIN SIC_ECO_PRE_TCL
 FLOW_ECO_TCL        = $(addprefix flow/scripts/,eco.tcl eco_clock.tcl slvt_cap.tcl eco_align_top.tcl clock_util.tcl)
-FLOW_ECO_TCL_sic_weight  = flow/scripts/eco_port_skew.tcl
-FLOW_ECO_VARS_sic_weight = SIC_ECO_PORT_LATE SIC_ECO_PORT_WIRE SIC_ECO_PORT_REACH
+FLOW_ECO_TCL_sic_weight  = flow/scripts/eco_port_skew.tcl flow/scripts/eco_slew_weight.tcl
+FLOW_ECO_VARS_sic_weight = SIC_ECO_PORT_LATE SIC_ECO_PORT_WIRE SIC_ECO_PORT_REACH SIC_ECO_SLEW_BUFFER SIC_ECO_SLEW_DRIVERS
 
 FLOW_FLOORPLAN_TCL = $(addprefix flow/scripts/,floorplan_util.tcl pins.tcl macro_place.tcl \
                        top_partitions.tcl scan_swap.tcl tap_clear.tcl set_rc.tcl)

@@ -99,3 +99,10 @@ export SIC_ECO_PORT_REACH = 40
 # first round's layout with its extraction and mends what moved, as the
 # bank's does.
 export SIC_ECO_ROUNDS = 2
+# Nets of the full adder, which has one drive strength, that the extracted
+# layout reads over the slew limit get a buffer beside their driver ahead
+# of the ECO's repair (eco_slew_weight.tcl): eco-w4's sign-off found two
+# adder sums in u_update that cross the central SRAMs at 616 and 469 ps.
+export SIC_ECO_PRE_TCL      = $(SIC_SCRIPTS)/eco_slew_weight.tcl
+export SIC_ECO_SLEW_BUFFER  = BUFx4_ASAP7_75t_L
+export SIC_ECO_SLEW_DRIVERS = FAx1_*
