@@ -32,10 +32,11 @@ equal to its Booth form (`make check-multipliers`). From commit a10d9d4
 on, the RTL of all three levels differs from release 1.0's: both updates
 take their rounding dither from the update's tag (specification, section
 2.2), and the issue bus carries the symbol number and subcarrier pair to
-the banks. No layout of that RTL is signed off yet. The layouts, sign-off
-figures, `runs/signoff.csv` and the views in `views/` are those of the
-earlier RTL (release 1.0, and the bank's eco-b9 of release 1.1), so the
-table below still gives release 1.0's figures, and release 1.0 stays
+the banks. Of that RTL only the bank's layout (bank-s11) is signed off so
+far, with its figures in `runs/signoff.csv` and its views in
+`views/sic_bank`. The other layouts, sign-off figures and views are those
+of the earlier RTL (release 1.0), so the table below still gives release
+1.0's figures, and release 1.0 stays
 buildable from its tag. The section "Release 1.1" under Status gives the
 state.
 
@@ -162,6 +163,10 @@ The state below is that of the commit that last changed this section; the
 runs record's sections from "Multiplier mapping" on give the runs, and
 every figure names its run there.
 
+![Weight engine of the new RTL after its ECO (eco-w4, not signed off): the two central SRAMs split the register clock into a west and an east tree](doc/images/sic_weight_final.png)
+
+![Bank of the new RTL (bank-s11, signed off on 7eb7429)](doc/images/sic_bank_final.png)
+
 ![Top of release 1.1 after detailed routing (top-f6), without the partitions' obstructions and the M7 to M9 mesh: the top's logic above the weight engine and the buses along the north channel](doc/images/sic_top_f6.png)
 
 | Figure | Release 1.0 | Release 1.1 so far | Run |
@@ -195,35 +200,47 @@ every figure names its run there.
   placement), and its tie cells are shared by neighbouring loads (677 to
   94). The ECO's DRT-1231 stops are cured: the bank's ECO routes only what
   it changes and finished clean at the first attempt in both rounds.
-- Open, from commit a10d9d4 on: every level needs a new layout and
-  sign-off at the new RTL, and the views in `views/` are of the earlier
-  RTL (the bank's excepted), so each level's rebuilt check cannot pass
-  until then. The bank's layout of the new RTL, made by `make` from the
-  synthesis on (run bank-s11 in the runs record), gives in sign-off every
-  check but two passed (28): setup +12.4 ps at SS, hold +1.1 ps, 28.79 mW,
-  cell area 7,986 um^2, 54,029 synthesized cells; the two were the rebuilt
-  check, which needed its views (now in `views/sic_bank`, 7eb7429), and
-  the record, which needed the bench's two new figures in
-  `runs/signoff.csv`. Its recording run on 7eb7429 gives SIGNOFF PASS with
-  29 checks, and its figures are in `runs/signoff.csv`. The weight
-  engine's first tree of it (cts-r21) read +19.7 ps setup and +5.1 ps hold
-  with placement estimates, but its global route (route-r13) read
-  -187.3 ps before repair with a setup skew of 324 ps: several clock nets
-  of the tree run from one side of the two central weight SRAMs to the
-  other and, routed on M4 around them, take up to 181 ps where the
-  estimate gives a few tens. The repair after global routing then stopped
-  with OpenROAD's ODB-1200 error in hold repair on a full adder's SN pin
-  (a known fault of the tool's hold repair under many violations). Clock
-  nets on M5 and M6 only, which cross over the SRAMs, read -162.6 ps with
-  the same wire: the tree itself feeds the west channel's leaves from
-  buffers east of the SRAMs. Not yet done: a tree that keeps each
-  channel's registers on its own side, and the reason the tree stage's
-  estimate misses these latencies. Flat timing now takes hold at SS in both modes beside setup at SS
-  and hold at FF (six runs), but has not run on any layout. The placement
-  check in shift now times the registers behind clock gates held open by
-  the test enable, found by query, and fails on every other unconstrained
-  endpoint (`check-demo-shift` shows it failing on an output left
-  unclocked); it passes on both partitions at global placement.
+- Open, from commit a10d9d4 on: the RTL of all three levels changed, so
+  each level needs a new layout and sign-off, and `views/sic_weight` and
+  `views/sic_top` are still of the earlier RTL, so those levels' rebuilt
+  checks cannot pass until then.
+  - The bank: its layout of the new RTL (bank-s11 in the runs record)
+    gives SIGNOFF PASS on 7eb7429 with 29 checks: setup +12.4 ps at SS,
+    hold +1.1 ps, 28.79 mW, cell area 7,986 um^2, 54,029 synthesized
+    cells. Its views are in `views/sic_bank`. Its release run is not made.
+  - The weight engine's register clock is now split at the middle of its
+    two central SRAMs into a west and an east tree. The four clock gates
+    with registers in both channels below the SRAMs each get a twin for
+    the far side (`cts_split_weight.tcl`).
+    - Built as one tree (cts-r21), the tree drove west leaves from buffers
+      legalised to the SRAMs' east edge, and read -187.3 ps at global
+      route without repair.
+    - Split (cts-r23), it reads +20.0 ps at the tree stage and +8.6 ps
+      after the global route's repair. Its ECO (eco-w4) took the
+      extracted layout from -42.2 ps through -26.3 ps to +11.8 ps in the
+      flow's own timing.
+    - `signoff run --record` on eco-w4 (1dbe752) failed one check,
+      electrical: two full adder inputs in `u_update` at 616 ps and
+      469 ps against 320 ps at SS. Both are driven by adders in the west
+      channel over wires around the SRAMs. The
+      other 28 checks passed: setup +11.8 ps and hold +1.4 ps at sign-off,
+      33.37 mW, cell area 5,449.5 um^2, 33,502 synthesized cells. Its
+      recorded figures were not kept, and its views are not committed.
+    - The ECO now buffers such nets beside their driver
+      (`eco_slew_weight.tcl`, e1b2c72). That ECO (eco-w5) has been
+      started and has not finished; the weight engine is not signed off.
+    - Why cts-r21's tree-stage estimate missed its latencies was not read
+      before that tree was replaced.
+  - Not yet done: the top's layout, ECO and sign-off on the new
+    partitions; flat timing over the three layouts (six runs, with hold
+    at SS in both modes), which has never run on a layout; the scan
+    flush; the four-state check; the release runs; `make handoff`; the
+    tag `v1.1`.
+  - The placement check in shift times the registers behind clock gates
+    held open by the test enable, found by query, and fails on every
+    other unconstrained endpoint. `check-demo-shift` shows it failing on
+    an output left unclocked. It passes on both partitions at global
+    placement.
 - Earlier open items, on the RTL before a10d9d4: the weight engine is not
   signed off. Eco-w2 failed on
   port-register skew (83.6 ps against 50 ps, the output queue's registers)
