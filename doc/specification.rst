@@ -752,10 +752,9 @@ Reset        Effect
 ``rst_n``    All core state returns to reset. Both subbands are empty, ``LAMBDA`` and
              ``P_INIT`` return to their reset values, every valid bit is 0, the skid
              buffer, observation buffer and output queue are empty, operations in flight are
-             abandoned, the update counters are 0 and ``STATUS[0]`` is set. A weight
-             packet under way ends without TLAST. The APB half of the crossing is cleared,
-             and APB transfers complete in 2 cycles with PSLVERR = 1 while the core is in
-             reset as seen in ``pclk``. After release, both streams drop items up to and
+             abandoned and ``STATUS[0]`` is set. A weight packet under way ends without
+             TLAST. The APB half of the crossing is cleared, and APB transfers complete in
+             2 cycles with PSLVERR = 1 while the core is in reset as seen in ``pclk``. After release, both streams drop items up to and
              including their next TLAST.
 ``presetn``  The APB half of the crossing is idle and the core half is cleared. The
              registers and all other core state are kept, and the streams run on.
