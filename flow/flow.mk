@@ -358,8 +358,13 @@ flow_abstract_corner = $(call orfs,$(1),SIC_DB=$(call flow_dir,$(1))/final.odb S
                          SIC_CORNER=$(2) SIC_OUT=$(call flow_dir,$(1))/abstract CORNERS=$(2) \
                          RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(2) run)
 
+# Like the stages, the views are made again when the content of their
+# inputs changes, never for a new date alone.
 define flow_abstract
-$(call flow_dir,$(1))/abstract/$(1).lef $(foreach corner,slow fast typical,$(call flow_dir,$(1))/abstract/$(1)_$(corner).lib) &: $(call flow_dir,$(1))/final.odb flow/scripts/abstract.tcl
+$(call flow_dir,$(1))/abstract.key: FORCE $(call flow_dir,$(1))/final.odb
+	$$(call flow_key,$(1),$$@,$(addprefix $(call flow_dir,$(1))/,final.odb final.spef) flow/scripts/abstract.tcl flow/scripts/set_rc.tcl $(call FLOW_SDC,$(1)),SIC_SDC)
+
+$(call flow_dir,$(1))/abstract/$(1).lef $(foreach corner,slow fast typical,$(call flow_dir,$(1))/abstract/$(1)_$(corner).lib) &: $(call flow_dir,$(1))/abstract.key
 	mkdir -p $(call flow_dir,$(1))/abstract
 	$(call flow_abstract_corner,$(1),slow)
 	$(call flow_abstract_corner,$(1),fast)
