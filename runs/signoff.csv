@@ -50,6 +50,8 @@ sic_top,timed_endpoints,13200
 sic_top,wire_length_um,220368
 sic_weight,bench_ascending_symbol_cycles,5450
 sic_weight,bench_ascending_update_interval_cycles,236
+sic_weight,bench_interleaved_w_distance_rms_lsb,1.78
+sic_weight,bench_interleaved_w_distance_worst_lsb,4
 sic_weight,bench_isolated_offset_cycles,76
 sic_weight,bench_round_trip_bank0_cycles,52
 sic_weight,bench_round_trip_bank1_cycles,52
@@ -59,16 +61,16 @@ sic_weight,bench_round_trip_cycles,52
 sic_weight,bench_round_trip_spread_cycles,0
 sic_weight,bench_symbol_cycles,33092
 sic_weight,bench_update_interval_cycles,86
-sic_weight,cell_area_um2,5674.7
-sic_weight,core_area_um2,21196.3
-sic_weight,die_area_um2,21521.4
+sic_weight,cell_area_um2,5449.71
+sic_weight,core_area_um2,20771.7
+sic_weight,die_area_um2,21092.8
 sic_weight,excepted_endpoints,16
 sic_weight,exceptions,6
-sic_weight,hold_slack_ns,0.001456
+sic_weight,hold_slack_ns,0.001387
 sic_weight,max_delays_ns,1
 sic_weight,period_ns,1
-sic_weight,power_mw,34.5877
-sic_weight,setup_slack_ns,0.012709
-sic_weight,synth_cells,36665
-sic_weight,timed_endpoints,18284
-sic_weight,wire_length_um,310274
+sic_weight,power_mw,33.3667
+sic_weight,setup_slack_ns,0.011761
+sic_weight,synth_cells,33502
+sic_weight,timed_endpoints,18404
+sic_weight,wire_length_um,296049

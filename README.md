@@ -32,12 +32,12 @@ equal to its Booth form (`make check-multipliers`). From commit a10d9d4
 on, the RTL of all three levels differs from release 1.0's: both updates
 take their rounding dither from the update's tag (specification, section
 2.2), and the issue bus carries the symbol number and subcarrier pair to
-the banks. Of that RTL only the bank's layout (bank-s11) is signed off so
-far, with its figures in `runs/signoff.csv` and its views in
-`views/sic_bank`. The other layouts, sign-off figures and views are those
-of the earlier RTL (release 1.0), so the table below still gives release
-1.0's figures, and release 1.0 stays
-buildable from its tag. The section "Release 1.1" under Status gives the
+the banks. Of that RTL the bank's layout (bank-s11) and the weight
+engine's (eco-w5) are signed off, with their figures in `runs/signoff.csv`
+and their views in `views/`. The top's layout, sign-off figures and views
+are still those of the earlier RTL (release 1.0), so the table below still
+gives release 1.0's figures, and release 1.0 stays buildable from its
+tag. The section "Release 1.1" under Status gives the
 state.
 
 The `signoff` command installed on the build machine is the project's
@@ -163,7 +163,7 @@ The state below is that of the commit that last changed this section; the
 runs record's sections from "Multiplier mapping" on give the runs, and
 every figure names its run there.
 
-![Weight engine of the new RTL after its ECO (eco-w4, not signed off): the two central SRAMs split the register clock into a west and an east tree](doc/images/sic_weight_final.png)
+![Weight engine of the new RTL (eco-w5, signed off on 617e5ca): the two central SRAMs split the register clock into a west and an east tree](doc/images/sic_weight_final.png)
 
 ![Bank of the new RTL (bank-s11, signed off on 7eb7429)](doc/images/sic_bank_final.png)
 
@@ -171,17 +171,18 @@ every figure names its run there.
 
 | Figure | Release 1.0 | Release 1.1 so far | Run |
 |---|---|---|---|
-| Bank synthesized cells | 61,997 | 54,046 (aim at most 44,000: missed) | synth-m2, eco-b7 sign-off |
-| Weight engine synthesized cells | 36,665 | 33,007 (aim at most 28,000: missed) | synth-m2, eco-w2 sign-off |
+| Bank synthesized cells | 61,997 | 54,029 (aim at most 44,000: missed) | bank-s11 sign-off |
+| Weight engine synthesized cells | 36,665 | 33,502 (aim at most 28,000: missed) | eco-w5 sign-off |
 | Bank outline | 26,868 um^2 | 26,078 um^2 (178.2 x 146.34 um, 53.7% placed) | place-r23 |
 | Weight engine outline | 21,521 um^2 | 21,093 um^2 (183.384 x 115.02 um, 52.0%) | place-r24 |
 | Top outline | 976.59 x 163.08 um | 951.264 x 163.08 um, routed with no violation on views of eco-b7 and eco-w2 (no ECO or sign-off yet) | top-f6 |
-| Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 8,036.5 um^2, 28.84 mW | eco-b9 sign-off |
-| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,528.6 um^2, 33.95 mW (layout failing) | eco-w3 sign-off |
-| Bank setup, hold | +11.3 ps, +7.1 ps | +11.0 ps, +2.2 ps (port skew 20.6 ps, clock-pin slew 23.6 ps, IR drop 0.22%) | eco-b9 sign-off |
-| Bank placed cells | not recorded | 61,912 (sign-off's count, taps and fill included) | eco-b9 sign-off |
+| Bank cell area, power at TT | 8,906 um^2, 31.5 mW | 7,986.0 um^2, 28.79 mW | bank-s11 sign-off |
+| Weight engine cell area, power | 5,674.7 um^2, 34.6 mW | 5,449.7 um^2, 33.37 mW | eco-w5 sign-off |
+| Bank setup, hold | +11.3 ps, +7.1 ps | +12.4 ps, +1.1 ps (port skew 46.8 ps, clock-pin slew 27.9 ps, IR drop 0.23%) | bank-s11 sign-off |
+| Weight engine setup, hold | +12.7 ps, +1.5 ps | +11.8 ps, +1.4 ps (port skew 22.8 ps, clock-pin slew 27.2 ps, IR drop 0.30%, worst signal slew 245.6 ps) | eco-w5 sign-off |
+| Bank placed cells | not recorded | 61,176 (sign-off's count, taps and fill included) | bank-s11 sign-off |
 | Top placed cells | 15,697 (5,648 hold buffers) | 11,376 logic cells after detailed routing (1,925 hold cells; aim at most 10,000: missed) | top-f6 |
-| Bench: interval, symbol, round trip | 86, 33,092, 52 | 86, 33,092, 52 at every bank | eco-b9 sign-off |
+| Bench: interval, symbol, round trip | 86, 33,092, 52 | 86, 33,092, 52 at every bank | bank-s11 and eco-w5 sign-off |
 
 - Closed: the recovery plan and its review (design review, section
   "Review of the recovery plan"); the synthesis with full adder cells and
@@ -201,13 +202,13 @@ every figure names its run there.
   94). The ECO's DRT-1231 stops are cured: the bank's ECO routes only what
   it changes and finished clean at the first attempt in both rounds.
 - Open, from commit a10d9d4 on: the RTL of all three levels changed, so
-  each level needs a new layout and sign-off, and `views/sic_weight` and
-  `views/sic_top` are still of the earlier RTL, so those levels' rebuilt
-  checks cannot pass until then.
+  each level needs a new layout and sign-off. `views/sic_top` is still of
+  the earlier RTL, so the top's rebuilt check cannot pass until then.
   - The bank: its layout of the new RTL (bank-s11 in the runs record)
     gives SIGNOFF PASS on 7eb7429 with 29 checks: setup +12.4 ps at SS,
     hold +1.1 ps, 28.79 mW, cell area 7,986 um^2, 54,029 synthesized
-    cells. Its views are in `views/sic_bank`. Its release run is not made.
+    cells. Its views are in `views/sic_bank`. `signoff run --release` on
+    5e5b4da gives SIGNOFF PASS with 30 checks.
   - The weight engine's register clock is now split at the middle of its
     two central SRAMs into a west and an east tree. The four clock gates
     with registers in both channels below the SRAMs each get a twin for
@@ -219,16 +220,16 @@ every figure names its run there.
       after the global route's repair. Its ECO (eco-w4) took the
       extracted layout from -42.2 ps through -26.3 ps to +11.8 ps in the
       flow's own timing.
-    - `signoff run --record` on eco-w4 (1dbe752) failed one check,
-      electrical: two full adder inputs in `u_update` at 616 ps and
-      469 ps against 320 ps at SS. Both are driven by adders in the west
-      channel over wires around the SRAMs. The
-      other 28 checks passed: setup +11.8 ps and hold +1.4 ps at sign-off,
-      33.37 mW, cell area 5,449.5 um^2, 33,502 synthesized cells. Its
-      recorded figures were not kept, and its views are not committed.
-    - The ECO now buffers such nets beside their driver
-      (`eco_slew_weight.tcl`, e1b2c72). That ECO (eco-w5) has been
-      started and has not finished; the weight engine is not signed off.
+    - The ECO buffers a full adder's net over the slew limit beside its
+      driver before its repair (`eco_slew_weight.tcl`): the kit's full
+      adder has no stronger twin, and two such nets in `u_update` ran
+      around the SRAMs from the west channel (616 ps and 469 ps at SS on
+      eco-w4, whose sign-off failed on them alone).
+    - The weight engine's layout eco-w5 (the ECO of e1b2c72 on route-r15)
+      gives SIGNOFF PASS on 617e5ca with 29 checks: setup +11.8 ps at SS,
+      hold +1.4 ps, worst signal slew 245.6 ps, 33.37 mW, cell area
+      5,449.7 um^2, 33,502 synthesized cells. Its figures are in
+      `runs/signoff.csv` and its views in `views/sic_weight`.
     - Why cts-r21's tree-stage estimate missed its latencies was not read
       before that tree was replaced.
   - Not yet done: the top's layout, ECO and sign-off on the new
