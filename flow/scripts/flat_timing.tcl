@@ -97,9 +97,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
-    set pattern [string map {[ \\[ ] \\]} $name]
     # Pins are matched with their brackets escaped; a port keeps its bus
-    # index as it is.
+    # index as it is. A name that the report already gives escaped (an
+    # instance of a flattened hierarchy, such as u_engine\/g_unit\[0\])
+    # is taken as it stands.
+    if {[string first "\\" $name] >= 0} {
+      set pattern $name
+    } else {
+      set pattern [string map {[ \\[ ] \\]} $name]
+    }
     set pin [get_pins -quiet $pattern]
     if {[llength $pin] > 0} {
       set nets [get_nets -quiet -of_objects $pin]
