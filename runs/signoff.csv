@@ -26,6 +26,8 @@ sic_bank,timed_endpoints,26618
 sic_bank,wire_length_um,480804
 sic_top,bench_ascending_symbol_cycles,5450
 sic_top,bench_ascending_update_interval_cycles,236
+sic_top,bench_interleaved_w_distance_rms_lsb,1.78
+sic_top,bench_interleaved_w_distance_worst_lsb,4
 sic_top,bench_isolated_offset_cycles,76
 sic_top,bench_round_trip_bank0_cycles,52
 sic_top,bench_round_trip_bank1_cycles,52
@@ -35,19 +37,19 @@ sic_top,bench_round_trip_cycles,52
 sic_top,bench_round_trip_spread_cycles,0
 sic_top,bench_symbol_cycles,33092
 sic_top,bench_update_interval_cycles,86
-sic_top,cell_area_um2,1904.44
-sic_top,core_area_um2,158033
-sic_top,die_area_um2,159262
+sic_top,cell_area_um2,1707.52
+sic_top,core_area_um2,153930
+sic_top,die_area_um2,155132
 sic_top,excepted_endpoints,324
 sic_top,exceptions,10
-sic_top,hold_slack_ns,0.014251
+sic_top,hold_slack_ns,0.001926
 sic_top,max_delays_ns,1
 sic_top,period_ns,1
-sic_top,power_mw,164.574
-sic_top,setup_slack_ns,0.056735
-sic_top,synth_cells,7538
-sic_top,timed_endpoints,13200
-sic_top,wire_length_um,220368
+sic_top,power_mw,152.628
+sic_top,setup_slack_ns,0.025599
+sic_top,synth_cells,7572
+sic_top,timed_endpoints,13284
+sic_top,wire_length_um,217646
 sic_weight,bench_ascending_symbol_cycles,5450
 sic_weight,bench_ascending_update_interval_cycles,236
 sic_weight,bench_interleaved_w_distance_rms_lsb,1.78
