@@ -10,7 +10,7 @@ Block and views
 
 Waxahachie-SIC (``sic_top``) is the frequency-domain self-interference
 estimator of the subband full-duplex baseband, built in ASAP7 at 1.0 GHz. It
-is placed in the chip as one hard block, a strip of 976.59 x 163.08 um that
+is placed in the chip as one hard block, a strip of 951.264 x 163.08 um that
 holds four matrix-bank partitions (``sic_bank``, instances ``u_bank0`` to
 ``u_bank3``), the weight-engine partition (``sic_weight``, instance
 ``u_weight``), the top logic and 21 SRAM macros. The regressor stream enters
@@ -65,13 +65,13 @@ exception stand in the committed constraints of the level.
 Outline and placement
 =====================
 
-The block is placed as the table below gives.
+The block is placed as the table below gives, from the abstract of top-f7.
 
 ============================== ==========================================
 Item                           Value
 ============================== ==========================================
-Outline                        976.59 x 163.08 um (6.0:1)
-Area                           159,262 um^2
+Outline                        951.264 x 163.08 um (5.8:1)
+Area                           155,132 um^2
 Origin                         lower-left corner of the outline, (0, 0)
 Orientation                    R0 only
 Class                          ``BLOCK``, no symmetry
@@ -113,39 +113,38 @@ Pins by edge
 ------------
 
 The pins are placed by edge, as the table below gives. Spans are measured
-along the edge from the south-west corner, on the abstract of the top-f1
-layout, and for the scan ports on the floorplan of commit 05d23e0. The pin
-script places them alike on every layout of this floorplan.
+along the edge from the south-west corner, on the abstract of top-f7.
 North and south pins use the vertical layers M5 and M7, and west pins the
 horizontal layers M4 and M6.
 
 ================================== ====== ====== ============ =====================
 Group                              Edge   Pins   Layers       Span (um)
 ================================== ====== ====== ============ =====================
-``s_reg_*`` (regressor stream)     north  276    M5 158,      327.552 to 647.904
-                                                 M7 118
-``clk``                            north  1      M5           487.824 to 487.848
-``rst_n``                          north  1      M5           488.352 to 488.376
-``s_obs_*`` (observation stream)   south  84     M5 48, M7 36 327.552 to 485.400
-``m_wgt_*`` (weight stream)        south  141    M5 78, M7 63 489.280 to 647.928
-``apb_*``                          west   81     M4 53, M6 28 152.768 to 160.920
-``pclk``                           west   1      M6           160.960 to 160.992
-``presetn``                        west   1      M4           161.088 to 161.112
+``s_reg_*`` (regressor stream)     north  276    M5 156,      319.104 to 631.072
+                                                 M7 120
+``clk``                            north  1      M5           475.152 to 475.176
+``rst_n``                          north  1      M5           475.680 to 475.704
+``s_obs_*`` (observation stream)   south  84     M5 48, M7 36 319.104 to 472.776
+``m_wgt_*`` (weight stream)        south  141    M5 74, M7 67 476.640 to 631.080
+``apb_*``                          west   81     M4 42, M6 39 152.768 to 161.544
+``pclk``                           west   1      M6           161.600 to 161.632
+``presetn``                        west   1      M4           161.712 to 161.736
 ``scan_*`` of chains 0, 1 and 6,   west   8      M4 4, M6 4   161.792 to 162.504
 ``scan_en``, ``test_mode``
-``scan_in[2]``, ``scan_out[2]``    north  2      M5           89.760 to 93.288
-``scan_in[3]``, ``scan_out[3]``    north  2      M5           284.160 to 287.688
-``scan_in[4]``, ``scan_out[4]``    north  2      M5           685.440 to 688.968
-``scan_in[5]``, ``scan_out[5]``    north  2      M5           879.840 to 883.368
+``scan_in[2]``, ``scan_out[2]``    north  2      M5           87.072 to 90.552
+``scan_in[3]``, ``scan_out[3]``    north  2      M5           276.048 to 279.576
+``scan_in[4]``, ``scan_out[4]``    north  2      M5           668.256 to 671.736
+``scan_in[5]``, ``scan_out[5]``    north  2      M5           857.232 to 860.760
 ``VDD``, ``VSS``                   top    2      M8, M9       section 5.1
 ================================== ====== ====== ============ =====================
 
 Every stream pin lies in the middle third of its long edge, which runs from
-325.53 to 651.06 um. The west pins lie within 10.4 um of the north-west corner,
-beside the north channel. Each bank chain's ports stand over that bank's own
-scan pins, since a feed from the west edge to the far east bank crosses 750 um
-of the strip and did not meet its budget in the functional mode. The ports and their function are given in the
-interface specification (section 1).
+317.09 to 634.18 um. The west pins lie within 10.4 um of the north-west
+corner, beside the north channel. Each bank chain's ports stand over that
+bank's own scan pins, since a feed from the west edge to the far east bank
+crosses more than 750 um of the strip and did not meet its budget in the
+functional mode. The ports and their function are given in the interface
+specification (section 1).
 
 Drivers and loads
 -----------------
@@ -172,7 +171,7 @@ Supply mesh
 The block takes its supply on an M8 and M9 mesh over the whole strip, which
 drops through M7 onto the partitions' M6 straps and the top's own rails. Each
 layer carries a pair of straps, VSS and VDD, every 10 um, as the table below
-gives. Positions are strap centres, read on the floorplan of commit 05d23e0.
+gives. Positions are strap centres, read on the abstract of top-f7.
 
 ====== ============ ======== ======== ====== ======================== ========================
 Layer  Direction    Width    Spacing  Pitch  VSS centres              VDD centres
@@ -180,10 +179,10 @@ Layer  Direction    Width    Spacing  Pitch  VSS centres              VDD centre
 M8     horizontal   1.6 um   0.4 um   10 um  y = 5.54 + 10k,          y = 7.54 + 10k,
                                              k 0 to 15                k 0 to 15
 M9     vertical     1.6 um   0.4 um   10 um  x = 5.54 + 10k,          x = 7.54 + 10k,
-                                             k 0 to 97                k 0 to 96
+                                             k 0 to 94                k 0 to 94
 ====== ============ ======== ======== ====== ======================== ========================
 
-The M8 straps run from x = 0.54 to 976.05 um and the M9 straps from
+The M8 straps run from x = 0.54 to 950.724 um and the M9 straps from
 y = 0.531 to 162.549 um. All of them are pins of the abstract.
 
 Static IR drop
@@ -198,21 +197,21 @@ SRAM). The table below gives each level's drop against its share.
 ================ ======== ============ ============ ============ ================
 Level            Share    Limit        VDD drop     VSS drop     Power at TT
 ================ ======== ============ ============ ============ ================
-``sic_top``      2.0%     14 mV        1.20%        1.30%        164.6 mW in all
-``sic_bank``     1.0%     7 mV         0.20%        0.19%        31.5 mW
-``sic_weight``   1.0%     7 mV         0.28%        0.26%        34.6 mW
-Top and a        3.0%     21 mV        1.48%        1.56%
+``sic_top``      2.0%     14 mV        0.83%        0.72%        152.6 mW in all
+``sic_bank``     1.0%     7 mV         0.23%        0.21%        28.79 mW
+``sic_weight``   1.0%     7 mV         0.30%        0.29%        33.37 mW
+Top and a        3.0%     21 mV        1.13%        1.01%
 partition
 ================ ======== ============ ============ ============ ================
 
-The figures come from the sign-off runs of top-f5, eco-b6 and eco-w1. The
+The figures come from the sign-off runs of top-f7, bank-s11 and eco-w5. The
 top's power is that of the whole block with the bench's workload, and each
-partition's that of its own run. The
-specification plans the supply as fed at points on M9 on a 40 um grid, which
-stand for the chip's grid. Sign-off's analysis feeds each net over its 97
-or 98 M9 straps as ideal sources, so the chip's grid must join every M9 strap of
-the block, and the drop from the chip's supply to those straps is outside
-the block's 3%.
+partition's that of its own run. The last row adds the top's drop to the
+larger of the two partitions' drops on each rail. The specification plans
+the supply as fed at points on M9 on a 40 um grid, which stand for the
+chip's grid. Sign-off's analysis feeds each net over its 95 M9 straps as
+ideal sources, so the chip's grid must join every M9 strap of the block, and
+the drop from the chip's supply to those straps is outside the block's 3%.
 
 Clocks
 ======
@@ -243,16 +242,16 @@ flat timing of the final netlists (section 11).
 =========== ====== ================================ ================================ ============
 Clock       Corner Shortest insertion delay         Longest insertion delay          Skew
 =========== ====== ================================ ================================ ============
-``clk``     SS     397.9 ps (an SRAM of u_bank0)    608.9 ps (u_weight/u_update)     211.0 ps
-``clk``     FF     253.1 ps (an SRAM of u_weight)   406.3 ps (u_weight/u_update)     153.1 ps
-``pclk``    SS     210.6 ps                         254.9 ps                         44.3 ps
-``pclk``    FF     150.3 ps                         182.6 ps                         32.3 ps
+``clk``     SS     395.9 ps (an SRAM of u_bank2)    592.1 ps (u_bank3/u_engine)      196.2 ps
+``clk``     FF     247.9 ps (u_skid of the top)     399.8 ps (u_bank3/u_engine)      152.0 ps
+``pclk``    SS     198.3 ps                         232.3 ps                         34.0 ps
+``pclk``    FF     138.2 ps                         162.7 ps                         24.5 ps
 =========== ====== ================================ ================================ ============
 
-The figures come from the flat runs of func at SS and FF on the layouts of
-eco-b6, eco-w1 and top-f5 (rising edges). The SRAM clocks run early by
-design (specification, section 7), so the spread includes that lead; the
-registers' own skew is what sign-off holds at each level.
+The figures come from the flat runs of func at SS and FF on the layouts
+bank-s11, eco-w5 and top-f7 (rising edges). The SRAM clocks run early by
+design (specification, section 8), so the spread at SS includes that lead.
+The registers' own skew is what sign-off holds at each level.
 
 Resets
 ======
@@ -285,24 +284,26 @@ Scan
 ====
 
 The block has seven scan chains. Each stays within one level and one clock,
-so no chain has a lockup latch. The table below lists them.
+so no chain has a lockup latch. The table below lists them, with the lengths
+and polarities that the scan flush reads on the netlists of bank-s11, eco-w5
+and top-f7.
 
 ======= ============================ =========== ================= ============= ============
 Chain   Flops                        Clock       Ports             Length        Polarity
 ======= ============================ =========== ================= ============= ============
-0       top logic                    ``clk``     ``scan_in[0]``,   1,742         non-inverting
+0       top logic                    ``clk``     ``scan_in[0]``,   1,749         inverting
                                                  ``scan_out[0]``
 1       top logic, APB half          ``pclk``    ``scan_in[1]``,   78            non-inverting
                                                  ``scan_out[1]``
-2       ``u_bank0``                  ``clk``     ``scan_in[2]``,   5,780         non-inverting
+2       ``u_bank0``                  ``clk``     ``scan_in[2]``,   5,792         non-inverting
                                                  ``scan_out[2]``
-3       ``u_bank1``                  ``clk``     ``scan_in[3]``,   5,780         non-inverting
+3       ``u_bank1``                  ``clk``     ``scan_in[3]``,   5,792         non-inverting
                                                  ``scan_out[3]``
-4       ``u_bank2``                  ``clk``     ``scan_in[4]``,   5,780         non-inverting
+4       ``u_bank2``                  ``clk``     ``scan_in[4]``,   5,792         non-inverting
                                                  ``scan_out[4]``
-5       ``u_bank3``                  ``clk``     ``scan_in[5]``,   5,780         non-inverting
+5       ``u_bank3``                  ``clk``     ``scan_in[5]``,   5,792         non-inverting
                                                  ``scan_out[5]``
-6       ``u_weight``                 ``clk``     ``scan_in[6]``,   4,147         inverting
+6       ``u_weight``                 ``clk``     ``scan_in[6]``,   4,175         inverting
                                                  ``scan_out[6]``
 ======= ============================ =========== ================= ============= ============
 
@@ -393,36 +394,37 @@ and hold at FF in ``func``.
 ================================= ====== ===== ============ ============ ============
 Ports                             Level  Dir   Budget       Setup at SS  Hold at FF
 ================================= ====== ===== ============ ============ ============
-``s_obs_*``, ``m_wgt_tready``     weight in    500 ps       162.6 ps     28.1 ps
-``s_obs_tready``, ``m_wgt_*``     weight out   500 ps       145.2 ps     56.2 ps
-``wiss_*``                        weight in    650 ps       389.8 ps     14.3 ps
-``retw_*``, ``rete_*``            weight in    550 ps       275.4 ps     56.9 ps
-``obs_head_*``, ``beat_taken``,   weight out   650 ps       307.4 ps     63.0 ps
+``s_obs_*``, ``m_wgt_tready``     weight in    500 ps       118.7 ps     39.2 ps
+``s_obs_tready``, ``m_wgt_*``     weight out   500 ps       119.2 ps     60.1 ps
+``wiss_*``                        weight in    650 ps       357.6 ps     49.6 ps
+``retw_*``, ``rete_*``            weight in    550 ps       274.4 ps     93.1 ps
+``obs_head_*``, ``beat_taken``,   weight out   650 ps       342.1 ps     28.1 ps
 ``gain_*``, ``rd_done``
-``rd_addr``                       weight in    200 ps       98.8 ps      178.4 ps
-``rd_data``                       weight out   250 ps       98.8 ps      62.0 ps
-``rst_raw_n``                     weight in    1 ns, no     145.2 ps     none
+``rd_addr``                       weight in    200 ps       162.8 ps     166.0 ps
+``rd_data``                       weight out   250 ps       162.8 ps     54.0 ps
+``rst_raw_n``                     weight in    1 ns, no     119.2 ps     none
                                                hold
-``iss_in_*``                      bank   in    650 ps       243.6 ps     19.6 ps
-``iss_out_*``                     bank   out   650 ps       426.0 ps     42.6 ps
-``ret_in_*``                      bank   in    650 ps       404.7 ps     96.4 ps
-``ret_out_*``                     bank   out   650 ps       275.4 ps     56.9 ps
-``rst_n``, ``bank_id``, ``far``   both   in    650 ps       321.2 ps     43.7 ps
-``scan_in``, ``scan_out``         both   both  500 ps       88.9 ps      38.0 ps
+``iss_in_*``                      bank   in    650 ps       254.1 ps     20.3 ps
+``iss_out_*``                     bank   out   650 ps       406.6 ps     53.5 ps
+``ret_in_*``                      bank   in    650 ps       423.6 ps     91.9 ps
+``ret_out_*``                     bank   out   650 ps       274.4 ps     91.9 ps
+``rst_n``, ``bank_id``, ``far``   both   in    650 ps       399.0 ps     90.6 ps
+``scan_in``, ``scan_out``         both   both  500 ps       140.2 ps     37.2 ps
 ================================= ====== ===== ============ ============ ============
 
 The slacks are the worst of the paths through each group's partition
-pins in the flat runs of ``func`` on the layouts of eco-b6, eco-w1 and
-top-f5 (``make flat-timing`` writes them beside each run's report, as
-``RUN.rpt.ports``). Every group meets its paths with room at both corners;
-the worst paths of the whole block, which section 11 gives, lie inside the
-partitions. The scan group has timed paths in ``func`` as well; which arcs they run
-through was not read. Hold is split at the bank's bus ports: their outputs keep
-their data 40 ps past the mean clock and their inputs count on it. The return buses
-take 550 ps, since they come from the near banks' return registers across
-the 10.8 um channel. The budgets stand in each partition's budget
-constraints, which the hand-off copies, and sign-off holds every partition
-to them at its own level.
+pins in the flat runs of ``func`` on the layouts bank-s11, eco-w5 and
+top-f7 (``make flat-timing`` writes them beside each run's report, as
+``RUN.rpt.ports``). In the hold run of ``func`` at SS the least of them is
+68.3 ps. Every group meets its paths with room at SS and FF, and the
+worst paths of the whole block, which section 11 gives, lie inside the
+partitions. The scan group has timed paths in ``func`` as well, through arcs
+that were not read. Hold is split at the bank's bus ports: their outputs
+keep their data 40 ps past the mean clock and their inputs count on it. The
+return buses take 550 ps, since they come from the near banks' return
+registers across a channel of 10.776 to 10.824 um. The budgets stand in each
+partition's budget constraints, which the hand-off copies, and sign-off
+holds every partition to them at its own level.
 ``scan_en`` and ``test_mode`` are constant in each mode and are not timed.
 
 Flat timing
@@ -439,35 +441,37 @@ has no extracted parasitics. The table below gives the results.
 ========= ====== ====== ============ ============ =====================
 Mode      Corner Check  Worst slack  Total slack  Endpoints below zero
 ========= ====== ====== ============ ============ =====================
-``func``  SS     setup  +12.7 ps     0            0
-``func``  SS     hold   not run      not run      not run
-``func``  FF     hold   +7.0 ps      0            0
-``shift`` SS     setup  +145.2 ps    0            0
-``shift`` SS     hold   not run      not run      not run
-``shift`` FF     hold   +10.3 ps     0            0
+``func``  SS     setup  +14.3 ps     0            0
+``func``  SS     hold   +18.0 ps     0            0
+``func``  FF     hold   +1.1 ps      0            0
+``shift`` SS     setup  +119.2 ps    0            0
+``shift`` SS     hold   +18.0 ps     0            0
+``shift`` FF     hold   +1.1 ps      0            0
 ========= ====== ====== ============ ============ =====================
 
-The runs are those of ``make flat-timing`` inside ``make signoff`` on commit
-ccacacf (run clean-1), on the layouts of eco-b6 (bank), eco-w1 (weight engine)
-and top-f5, which that run made again from an empty build folder; the reports
-equal those of the same runs on commit 93807a4. The hold runs at SS were added
-to ``make flat-timing`` after that run and have not yet been run on any
-layout. The worst setup path lies inside the weight engine
-(``u_weight/u_error/operand_regressor_sum_q[15]``, +12.7 ps, as at the
-engine's own sign-off), then inside the banks (``u_bankN/ret_out_data[123]``,
-+16.0 to +16.3 ps); the worst hold path ends at an address pin of a weight
-SRAM (``u_weight/g_weight_sram[0]``, +7.0 ps). The worst paths through
-partition pins are those of the table in section 10, the closest the scan
-ports at +88.9 ps of setup and the weight engine's ``wiss`` inputs at +14.3 ps
-of hold. Every net that a pin loads carries extracted parasitics in these
-runs. The SRAMs are timed by their typical-only views with a 10% derate, so
-every figure of this section is an estimate.
+The runs are those of ``make flat-timing`` on commit d2abc42, on the
+layouts bank-s11 (bank), eco-w5 (weight engine) and top-f7. The worst setup
+path lies inside the weight engine's update (from
+``u_weight/u_update/tap_q[1]`` to ``u_weight/u_update/gain_sum_q[16]``,
++14.3 ps), with its error unit next (``u_weight/u_error``, +14.3 ps), and
+then the banks' multiply-accumulate units
+(``u_bankN/u_engine/g_unit[0].u_cmac``, +28.7 ps). In ``shift`` the worst
+setup figure is that of the 1 ns bound from ``rst_n`` to the output
+``m_wgt_tvalid`` (+119.2 ps). The worst hold path in both modes is a scan
+link inside a bank's scalar unit (``u_bankN/u_engine/u_scalar``, +1.1 ps at
+FF and +18.0 ps at SS). The worst paths through partition pins are those of
+the table in section 10, the closest the weight engine's stream inputs at
++118.7 ps of setup and the banks' ``iss_in`` inputs at +20.3 ps of hold. The
+runs name 2,148 drivers without extracted parasitics, and none of them
+drives a load, so every net that a pin loads carries extracted parasitics.
+The SRAMs are timed by their typical-only views with a 10% derate, so every
+figure of this section is an estimate.
 
 In ``shift``, OpenSTA keeps only the falling clock arc of a clock gate whose
 test enable is held at 1. The ``shift`` runs therefore time no path that
-starts or ends at a register behind a clock gate (2,574 of the bank's flops
-at global placement). Sign-off times those registers in its own ``shift``
-runs, and the flow's placement check times them through the open gate.
+starts or ends at a register behind a clock gate. Sign-off times those
+registers in its own ``shift`` runs, and the flow's placement check times
+them through the open gate.
 
 Round trip
 ==========
@@ -476,10 +480,9 @@ The round trip runs from the issue of an update to its gain at the weight
 engine. The specification (section 4.1) fixes it at 52 cycles for every bank,
 against a limit of 56 cycles and a spread of 0. The table below gives the
 latency that the round-trip monitors (``RT_BANKb``) read at the end of the
-sustained workload of the top-level testbench, run on the RTL of commit
-027d53e. The RTL of the release commit ccacacf is the same, and the bench
-inside the top's sign-off in run clean-1 on that commit read 52 cycles at
-each bank again, with a spread of 0.
+sustained workload of the top-level testbench, in the bench of top-f7's
+sign-off run on commit 46ad849. ``make targets`` reads the same 52 cycles at
+every bank.
 
 ========= ============ ================ ================ ============
 Bank      Design       Shortest         Longest          Limit
@@ -498,23 +501,27 @@ What is not signed off
 ======================
 
 The block is signed off only where one whole ``signoff run`` of each level
-gives SIGNOFF PASS and the project's own checks pass. Release 1.0 is the
-design of commit ccacacf, and every figure of this datasheet comes from its
-layouts, eco-b6, eco-w1 and top-f5, which ``make signoff`` on that commit
-made from an empty build folder (run clean-1) equal to the layouts closed
-step by step before it (final netlists byte for byte, parasitics line for
-line but the date line). The table below gives the verdict of each level
-in clean-1's sign-off runs and in the release runs on commit ccacacf.
+gives SIGNOFF PASS and the project's own checks pass. Release 1.1 is laid
+out as bank-s11 (bank), eco-w5 (weight engine) and top-f7, and every figure
+of this datasheet comes from these layouts. It has no tag yet, and no single
+``make signoff`` call from a clean checkout has been made for it. Release 1.0
+remains the tag ``v1.0`` on commit ccacacf. The table below gives the verdict
+of each level in its sign-off run (``signoff run --record``) and in its
+release run (``signoff run --release``), with the commit of each run.
 
-================ ============ ============ ========================================
-Level            Sign-off     Release run  Items left open
-================ ============ ============ ========================================
-``sic_top``      PASS         PASS         none
-``sic_bank``     PASS         PASS         none
-``sic_weight``   PASS         PASS         none
-Own checks       pass                      flat timing, scan flush, four-state
-                                           check and targets pass
-================ ============ ============ ========================================
+================ ============================ ============================ ========================================
+Level            Sign-off                     Release run                  Items left open
+================ ============================ ============================ ========================================
+``sic_top``      PASS, 30 checks (46ad849)    not run                      none
+``sic_bank``     PASS, 29 checks (7eb7429)    PASS, 30 checks (5e5b4da)    none
+``sic_weight``   PASS, 29 checks (617e5ca)    PASS, 30 checks (46ad849)    none
+Own checks       pass                                                      flat timing (six runs), scan flush of
+                                                                           all seven chains, four-state check,
+                                                                           the 12-run bench, multiplier
+                                                                           equivalence and ``make targets`` pass
+================ ============================ ============================ ========================================
+
+The top's release run on top-f7 has not been run yet.
 
 Some parts of the block are not judged by any check, whatever the verdict.
 The table below lists them.
