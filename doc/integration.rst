@@ -503,7 +503,7 @@ What is not signed off
 The block is signed off only where one whole ``signoff run`` of each level
 gives SIGNOFF PASS and the project's own checks pass. Release 1.1 is laid
 out as bank-s11 (bank), eco-w5 (weight engine) and top-f7, and every figure
-of this datasheet comes from these layouts. It has no tag yet, and no single
+of this datasheet comes from these layouts. Its tag is ``v1.1``. No single
 ``make signoff`` call from a clean checkout has been made for it. Release 1.0
 remains the tag ``v1.0`` on commit ccacacf. The table below gives the verdict
 of each level in its sign-off run (``signoff run --record``) and in its
@@ -512,7 +512,7 @@ release run (``signoff run --release``), with the commit of each run.
 ================ ============================ ============================ ========================================
 Level            Sign-off                     Release run                  Items left open
 ================ ============================ ============================ ========================================
-``sic_top``      PASS, 30 checks (46ad849)    not run                      none
+``sic_top``      PASS, 30 checks (46ad849)    PASS, 31 checks (48e6aa9)    none
 ``sic_bank``     PASS, 29 checks (7eb7429)    PASS, 30 checks (5e5b4da)    none
 ``sic_weight``   PASS, 29 checks (617e5ca)    PASS, 30 checks (46ad849)    none
 Own checks       pass                                                      flat timing (six runs), scan flush of
@@ -520,8 +520,6 @@ Own checks       pass                                                      flat 
                                                                            the 12-run bench, multiplier
                                                                            equivalence and ``make targets`` pass
 ================ ============================ ============================ ========================================
-
-The top's release run on top-f7 has not been run yet.
 
 Some parts of the block are not judged by any check, whatever the verdict.
 The table below lists them.
