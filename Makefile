@@ -27,7 +27,7 @@ include flow/targets.mk
 
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-signoff ci-signoff-sic_top ci-signoff-sic_bank ci-signoff-sic_weight
+.PHONY: ci ci-model ci-signoff ci-signoff-sic_top ci-signoff-sic_bank ci-signoff-sic_weight ci-tb
 
 # The committed cases must be exactly what the model writes.
 ci-model: model
@@ -41,4 +41,8 @@ ci-signoff-sic_bank ci-signoff-sic_weight: ci-signoff-%:
 
 ci-signoff: ci-signoff-sic_top ci-signoff-sic_bank ci-signoff-sic_weight
 
-ci: ci-model ci-signoff ci-flow
+# The four-state check of the RTL, and the demonstrations that it and the
+# bench's reset in a P readout fail on the faults that they are there for.
+ci-tb: xcheck-rtl xcheck-rtl-demo bench-demo
+
+ci: ci-model ci-signoff ci-flow ci-tb

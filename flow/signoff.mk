@@ -33,10 +33,11 @@ signoff-sic_bank signoff-sic_weight signoff-sic_top: signoff-%:
 # ------------------------------------------------------------
 
 # Every level from its sources to GDS and through sign-off, then flat
-# timing, the scan flush, the four-state check, the bench, the multiplier
-# equivalence and the targets that sign-off leaves out. Every part runs; the verdict comes last and
-# needs SIGNOFF PASS at every level and every own check to pass.
-SIGNOFF_PARTS = signoff-sic_top flat-timing scan-flush xcheck bench check-multipliers
+# timing, the scan flush, the four-state checks of the netlists and of the
+# RTL, the bench, the multiplier equivalence and the targets that sign-off
+# leaves out. Every part runs; the verdict comes last and needs SIGNOFF PASS
+# at every level and every own check to pass.
+SIGNOFF_PARTS = signoff-sic_top flat-timing scan-flush xcheck xcheck-rtl bench check-multipliers
 
 .PHONY: signoff
 signoff:

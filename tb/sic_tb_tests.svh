@@ -993,14 +993,61 @@
     apb_expect(ADDR_SUBBAND1, 32'hFFFF_FFFF, SUBBAND_RESET, "SUBBAND1 after core reset");
     apb_expect(ADDR_ERR_COUNT, 32'hFFFF_FFFF, 32'h0, "ERR_COUNT after core reset");
     expect_round_trips_clear("RT_BANK after core reset");
+    expect_read_data_clear("READ_DATA after core reset");
 
     preamble_replace = 1'b1;
     run_case();
     preamble_replace = 1'b0;
   endtask
 
+  // Every READ_DATA word reads 0, as after a core reset.
+  task automatic expect_read_data_clear(input string what);
+    for (int k = 0; k < 32; k++)
+      apb_expect(ADDR_READ_DATA + 12'(4 * k), 32'hFFFF_FFFF, 32'h0, $sformatf("%s, word %0d", what, k));
+  endtask
+
+  // A core reset in each clk cycle of a P readout, from its request to its
+  // completion, so that it also falls while the bank returns the beats of P.
+  // After each reset STATUS[3:0] is 0001 and READ_DATA reads 0: no beat of
+  // the cut readout reaches the snapshot past the reset.
+  task automatic reset_in_p_readout(input int context_id);
+    logic [31:0] status;
+    real         requested;
+    int          span;
+    int          polls;
+
+    // Clock cycles from the request to its completion, as far as polling shows
+    apb_write(ADDR_READOUT, {23'd0, 1'b0, context_id[7:0]});
+    requested = $realtime;
+    polls     = 0;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (status[3] && !status[2])
+        break;
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("P readout of ctx %0d never completed (STATUS 0x%08h)", context_id, status));
+        return;
+      end
+    end
+    span = int'(($realtime - requested) / clk_period_ns) + 1;
+    $display("P readout of ctx %0d completed within %0d clk cycles of its request", context_id, span);
+
+    for (int k = 0; k <= span; k++) begin
+      apb_write(ADDR_READOUT, {23'd0, 1'b0, context_id[7:0]});
+      repeat (k) @(posedge clk);
+      #(0.25 * clk_period_ns);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      wait_core_ready();
+      apb_expect(ADDR_STATUS, 32'hF, 32'h1, $sformatf("STATUS after a core reset %0d cycles into a P readout", k));
+      expect_read_data_clear($sformatf("READ_DATA after a core reset %0d cycles into a P readout", k));
+    end
+  endtask
+
   task automatic test_core_reset();
-    watchdog_cycles = 200000;
+    watchdog_cycles = 300000;
     load_case("lambda_change");
     start_up();
     sink_ready_pct = 70;
@@ -1021,6 +1068,9 @@
       end
     join
     recover_after_core_reset();
+
+    // The core is idle, and context 0 holds the P of the case.
+    reset_in_p_readout(0);
   endtask
 
   // ------------------------------------------------------------

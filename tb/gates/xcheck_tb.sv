@@ -127,6 +127,23 @@ module xcheck_tb;
     end
   end
 
+`ifdef XCHECK_RTL
+  // The RTL ties every scan_out bit to 0 (specification, "Modes and test"),
+  // where a netlist has the chains' last flops, which need no reset. So the
+  // RTL's scan_out is judged from time zero, and must read 0 in both clocks'
+  // samples: an undriven bit reads z here.
+  bit scan_found = 1'b0;
+  real scan_time;
+
+  always @(posedge clk or posedge pclk) begin
+    if (!scan_found && scan_out !== 7'd0) begin
+      scan_found = 1'b1;
+      scan_time  = $realtime;
+      $display("xcheck: scan_out reads %b at %0.3f ns", scan_out, $realtime);
+    end
+  end
+`endif
+
   always @(posedge pclk) begin
     pclk_samples += released;
     note_unknown("apb_pready", apb_pready);
@@ -209,6 +226,10 @@ module xcheck_tb;
              pclk_samples);
     if (found) begin
       $display("XCHECK FAIL %s is unknown at %0.3f ns", first_port, first_time);
+`ifdef XCHECK_RTL
+    end else if (scan_found) begin
+      $display("XCHECK FAIL scan_out is not 0 at %0.3f ns", scan_time);
+`endif
     end else if (apb_failed) begin
       $display("XCHECK FAIL APB accesses did not complete as specified");
     end else begin
