@@ -87,14 +87,26 @@ Closed:
   Both updates take their dither from the update's tag, and the issue bus
   carries the symbol number and subcarrier pair to the banks.
 - Testbench of twelve runs, passing on the RTL and, inside each level's
-  sign-off, on its synthesized and final netlists. The `ascending` run
+  sign-off, on its synthesized and final netlists (the final netlists
+  before the `core_reset` run's last step, see Open). The `ascending` run
   ends with the case `interleaved`, which holds each context's weights
   within 4 LSB rms of its channel in the interface's stream order (with a dither taken from a
   count of all updates it reads 25.9 to 31.0 LSB and fails); it rides in
   an existing run because sign-off takes twelve runs at most. The
   `oos_mismatch` run ends with two pairs in capture (test mode), which
-  catches the clock gates' test enable stuck at 0. Coverage is 100% of
-  lines and branches at every level.
+  catches the clock gates' test enable stuck at 0. The `core_reset` run
+  ends with a core reset in each clk cycle of a P readout, from its request
+  to its completion, and reads `STATUS` and every `READ_DATA` word after
+  each; `make bench-demo` shows it failing on a bank engine whose reset
+  misses `beat_active_q`. Coverage is 100% of lines and branches at every
+  level.
+- Four-state check of the RTL (`make xcheck-rtl`, in CI): Yosys reads the
+  RTL as synthesis does and Icarus runs the netlists' four-state check on
+  it, which also requires `scan_out` at 0, as the RTL ties it. It passes;
+  `make xcheck-rtl-demo` shows it failing on an RTL without the tie of
+  `scan_out[1]`. No bench output can show that fault: the bench simulates
+  two states, where an undriven bit reads 0 like the tie, and on the
+  final netlist the port is chain 1's last flop.
 - Constraints for both modes at every level, with the port budgets in the
   specification's table, including the hold split at the bank's bus ports.
   The placement check in shift times the registers behind clock gates
@@ -146,16 +158,22 @@ Open (each listed in `signoff/pending` with its figure, or below):
   before the split tree replaced it.
 - Mutant survivors that no port test can reach are listed in
   `runs/runs.rst`.
+- The bench's reset in a P readout (f93542c) has run on the RTL at every
+  level (`make ci`) and in sign-off's gate-level simulation on the
+  synthesized netlists of the bank and the weight engine only; the layouts
+  were not made again for it, so it has not run on the final netlists, and
+  release 1.1's sign-off and release runs were made with the bench before it.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make model` | regenerates the bench's expected results in `tests/cases/` and runs the convergence check |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs (`make bench-demo` shows the `core_reset` run failing on a bank engine whose reset misses `beat_active_q`) |
+| `make xcheck-rtl` | the four-state check on the RTL as Yosys reads it, with Icarus (`make xcheck-rtl-demo` shows it failing on an undriven `scan_out[1]`) |
 | `make place-sic_bank` (`sic_weight`, `sic_top`) | synthesis, floorplan and placement of one level, with the placement check |
 | `make finish-sic_bank` (`sic_weight`, `sic_top`) | the same through clock tree, routing, fill and GDS |
-| `make -j3 signoff` | every level to GDS (each flow step on seven threads, `FLOW_CORES`) and through `signoff run`, then flat timing, scan flush, four-state check, bench and `make targets`; fails unless every level says SIGNOFF PASS and every own check passes |
+| `make -j3 signoff` | every level to GDS (each flow step on seven threads, `FLOW_CORES`) and through `signoff run`, then flat timing, scan flush, four-state checks of the netlists and of the RTL, bench and `make targets`; fails unless every level says SIGNOFF PASS and every own check passes |
 | `make handoff` | the hand-off views of every level from its final layout, each read back in a fresh tool session (`make handoff-demo` shows the read-back failing on a damaged model) |
 | `make views` | copies the abstracts and timing models that `make handoff` wrote into `views/`, which sign-off's rebuilt check compares |
 | `make check-multipliers` | proves each synthesized multiplier module of the bank and the weight engine equal to its Booth form (`make check-multipliers-demo` shows the proof failing on a netlist with one full adder's outputs swapped) |
